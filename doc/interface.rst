@@ -308,7 +308,8 @@ order in which they arrived.
 
 The APB4 slave has no wait states outside reset: pready is high in every
 cycle in which the APB side is out of reset. Byte strobes select the
-bytes written in read-write registers. Reads return the register in every
+bytes written in read-write registers. CTRL.SEND acts on any write
+whose bit 0 is 1, whatever the strobes. Reads return the register in every
 byte lane. An address outside the map gives pslverr high, reads as 0 and
 ignores writes. A write to a read-only register is ignored without an
 error. paddr[1:0] are ignored.
@@ -377,6 +378,11 @@ been received since.
   beat is accepted may or may not be taken by that frame. Software must
   wait for STATUS.SEND_PENDING to fall before the frame that needs the
   set is offered.
+* A set that arrives while the first beat of a frame's row waits in a
+  stream's input buffer is not taken by that row pair, which takes the
+  set held when its first beat was accepted. While the point output is
+  stalled, STATUS.SEND_PENDING can therefore stay high for as long as
+  the stall lasts.
 * A core reset during a transfer: the core drops its acknowledge with
   its reset, the transfer completes, and the flag, set by the reset,
   makes the APB side send the set again once the core is out of reset.
