@@ -266,6 +266,18 @@ def invalid():
     left, right = plate(50.0)
     case.pair(left, blank(right, 0, COLUMNS))
 
+    # invalid lanes in a pattern, so that each lane is in turn the furthest
+    patterns = [0b1100, 0b1000, 0b1110, 0b0110, 0b0100, 0b1010, 0b0010, 0b1101]
+    for target_left in (False, True):
+        left, right = plate(40.0, noise=0.8)
+        target = left if target_left else right
+        for group in range(COLUMNS // 4):
+            mask = patterns[(group + group // 8) % len(patterns)]
+            for lane in range(4):
+                if mask >> lane & 1:
+                    target[4 * group + lane] = INVALID
+        case.pair(left, right)
+
     left, right = plate(60.0)
     blank(left, 511, 544)
     blank(right, 200, 232)
