@@ -146,7 +146,9 @@ has the phase of left column c + d.
        row pair.
      - serious
      - All-invalid searched words are dropped after the first of each
-       run, so the gap costs no window cycles.
+       run, and the row writer's block map lets the fetch step over
+       each 32-column block without a valid phase in one read. The row
+       pair now takes 580 cycles at depth 12.
      - ``invalid`` (FIGURE invalid_row_cycles)
    * - DR-17
      - A core reset in mid-frame, the sources resuming at left beat 150

@@ -396,10 +396,16 @@ been received since.
 
 The matcher handles four targets a clock in each pass and needs the
 search window to hold the crossing of every target. The window is
-refilled one SRAM word (four columns) a clock. Searched-row words whose
-four phases are all invalid are dropped, except the first of each run,
-which is kept as a separator, so runs of invalid pixels in the searched
-row cost no cycles.
+refilled one SRAM word (four columns) a clock. The row writer marks each
+block of eight words (32 columns) that holds a valid phase. The fetch
+reads one word of a block without a valid phase and continues at the
+first word of the next block, so such a block costs one read cycle
+instead of eight. Searched-row words whose four phases are all invalid
+are dropped, except the first of each run, which is kept as a
+separator. A run of invalid pixels in the searched row therefore costs
+one cycle for each whole block it covers, plus up to eight cycles for
+each partly valid block at either end, and only while a lane waits for
+the columns beyond it.
 
 The window must stream ahead of the targets, without a match being
 retired, for these columns of lead:
@@ -411,9 +417,10 @@ retired, for these columns of lead:
 * columns of a searched row that follow a run of invalid target pixels,
   when the searched row is valid over those columns.
 
-A row pair takes at most 546 + L/4 cycles in the matcher, where L is its
-lead in columns. The scene condition for one row pair every 600 core
-cycles is therefore L <= 216 columns for every row pair. The sustained
+With WINDOW_DEPTH 12 a row pair takes about 534 + L/4 cycles in the
+matcher, where L is its lead in columns, including the cycles of invalid
+runs above. The scene condition for one row pair every 600 core cycles
+is therefore L <= 260 columns for every row pair. The sustained
 workload meets it, and the throughput test prints ``FIGURE row_cycles N``,
 the longest interval between the last output beats of two successive
 row pairs, with the inputs always valid and the output always ready.

@@ -75,16 +75,19 @@ The window is a ring of WINDOW_DEPTH/4 word slots in standard-cell flops.
 Each entry holds the phase and a 16-bit shadow of the consistency bank.
 The head and the occupied slots are ring vectors, so the window advance
 needs no encoder and no binary adder. The four lanes compare their
-targets against every entry, find the first entry above the target in
-ring order from the head with a prefix OR, and capture the two entries
-around the crossing through one-hot read ports. The furthest stop of the
+targets against every entry and find the first entry above the target
+in ring order from the head. Each slot has its own four-bit Brent-Kung
+prefix OR, and a two-level term over the one-hot head slot joins the
+slots, so no prefix spans the whole ring. The same term selects the two
+entries around the crossing for the one-hot read ports. The furthest stop of the
 group is the AND of the lanes' thermometer codes, whose first entry is
 the new head.
 
 A prefetch FIFO of three words sits between the SRAM read registers and
 the window, because a word is decided two cycles before it lands. Words
 whose four phases are all invalid are dropped after the first of a run,
-so runs of invalid pixels in the searched row cost no window cycles.
+and the row writer's block map lets the fetch step over blocks of 32
+columns without a valid phase, one read cycle a block.
 
 2.3 Comparators and prefix networks
 -----------------------------------

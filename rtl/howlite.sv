@@ -3,7 +3,7 @@
 // ============================================================================
 
 module howlite #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -149,6 +149,7 @@ module howlite #(
   logic        left_row_done;
   logic        left_done_bank;
   logic [15:0] left_row_max;
+  logic [31:0] left_row_blocks;
   logic        left_row_first;
   logic        left_first_pending;
   logic [1:0]  left_bank_full;
@@ -161,6 +162,7 @@ module howlite #(
   logic        right_row_done;
   logic        right_done_bank;
   logic [15:0] right_row_max;
+  logic [31:0] right_row_blocks;
   logic        right_row_first;
   logic        right_first_pending;
   logic [1:0]  right_bank_full;
@@ -183,6 +185,7 @@ module howlite #(
     .row_done      (left_row_done),
     .done_bank     (left_done_bank),
     .row_max       (left_row_max),
+    .row_blocks    (left_row_blocks),
     .row_first     (left_row_first),
     .first_pending (left_first_pending)
   );
@@ -205,6 +208,7 @@ module howlite #(
     .row_done      (right_row_done),
     .done_bank     (right_done_bank),
     .row_max       (right_row_max),
+    .row_blocks    (right_row_blocks),
     .row_first     (right_row_first),
     .first_pending (right_first_pending)
   );
@@ -219,6 +223,8 @@ module howlite #(
   logic        pair_bank;
   logic [15:0] pair_left_max;
   logic [15:0] pair_right_max;
+  logic [31:0] pair_left_blocks;
+  logic [31:0] pair_right_blocks;
   logic [15:0] pair_row;
   logic        pair_first;
   logic [23:0] pair_fb;
@@ -228,38 +234,42 @@ module howlite #(
   logic        pair_done;
 
   howlite_row_pair_ctrl u_row_pair_ctrl (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .test_mode        (test_mode),
-    .left_row_start   (left_row_start),
-    .left_start_bank  (left_start_bank),
-    .left_row_done    (left_row_done),
-    .left_done_bank   (left_done_bank),
-    .left_row_max     (left_row_max),
-    .left_row_first   (left_row_first),
-    .left_bank_full   (left_bank_full),
-    .right_row_start  (right_row_start),
-    .right_start_bank (right_start_bank),
-    .right_row_done   (right_row_done),
-    .right_done_bank  (right_done_bank),
-    .right_row_max    (right_row_max),
-    .right_row_first  (right_row_first),
-    .right_bank_full  (right_bank_full),
-    .set_fb           (core_fb),
-    .set_threshold    (core_threshold),
-    .set_disp_min     (core_disp_min),
-    .set_disp_max     (core_disp_max),
-    .pair_valid       (pair_valid),
-    .pair_bank        (pair_bank),
-    .pair_left_max    (pair_left_max),
-    .pair_right_max   (pair_right_max),
-    .pair_row         (pair_row),
-    .pair_first       (pair_first),
-    .pair_fb          (pair_fb),
-    .pair_threshold   (pair_threshold),
-    .pair_disp_min    (pair_disp_min),
-    .pair_disp_max    (pair_disp_max),
-    .pair_done        (pair_done)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
+    .left_row_start    (left_row_start),
+    .left_start_bank   (left_start_bank),
+    .left_row_done     (left_row_done),
+    .left_done_bank    (left_done_bank),
+    .left_row_max      (left_row_max),
+    .left_row_blocks   (left_row_blocks),
+    .left_row_first    (left_row_first),
+    .left_bank_full    (left_bank_full),
+    .right_row_start   (right_row_start),
+    .right_start_bank  (right_start_bank),
+    .right_row_done    (right_row_done),
+    .right_done_bank   (right_done_bank),
+    .right_row_max     (right_row_max),
+    .right_row_blocks  (right_row_blocks),
+    .right_row_first   (right_row_first),
+    .right_bank_full   (right_bank_full),
+    .set_fb            (core_fb),
+    .set_threshold     (core_threshold),
+    .set_disp_min      (core_disp_min),
+    .set_disp_max      (core_disp_max),
+    .pair_valid        (pair_valid),
+    .pair_bank         (pair_bank),
+    .pair_left_max     (pair_left_max),
+    .pair_right_max    (pair_right_max),
+    .pair_left_blocks  (pair_left_blocks),
+    .pair_right_blocks (pair_right_blocks),
+    .pair_row          (pair_row),
+    .pair_first        (pair_first),
+    .pair_fb           (pair_fb),
+    .pair_threshold    (pair_threshold),
+    .pair_disp_min     (pair_disp_min),
+    .pair_disp_max     (pair_disp_max),
+    .pair_done         (pair_done)
   );
 
   // ==========================================================================
@@ -297,45 +307,47 @@ module howlite #(
   howlite_matcher #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_matcher (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .test_mode      (test_mode),
-    .pair_valid     (pair_valid),
-    .pair_bank      (pair_bank),
-    .pair_left_max  (pair_left_max),
-    .pair_right_max (pair_right_max),
-    .pair_row       (pair_row),
-    .pair_first     (pair_first),
-    .pair_fb        (pair_fb),
-    .pair_threshold (pair_threshold),
-    .pair_disp_min  (pair_disp_min),
-    .pair_disp_max  (pair_disp_max),
-    .pair_done      (pair_done),
-    .left_rd_en     (left_rd_en),
-    .left_rd_addr   (left_rd_addr),
-    .left_rd_data   (left_rd_data),
-    .right_rd_en    (right_rd_en),
-    .right_rd_addr  (right_rd_addr),
-    .right_rd_data  (right_rd_data),
-    .cons0_en       (cons0_en),
-    .cons0_we       (cons0_we),
-    .cons0_addr     (cons0_addr),
-    .cons0_wdata    (cons0_wdata),
-    .cons0_rd_data  (cons0_rd_data),
-    .cons1_en       (cons1_en),
-    .cons1_we       (cons1_we),
-    .cons1_addr     (cons1_addr),
-    .cons1_wdata    (cons1_wdata),
-    .cons1_rd_data  (cons1_rd_data),
-    .disp_wr_en     (disp_wr_en),
-    .disp_wr_bank   (disp_wr_bank),
-    .disp_wr_addr   (disp_wr_addr),
-    .disp_wr_data   (disp_wr_data),
-    .disp_full      (disp_full),
-    .disp_done      (disp_done),
-    .disp_row       (disp_row),
-    .disp_first     (disp_first),
-    .disp_fb        (disp_fb)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
+    .pair_valid        (pair_valid),
+    .pair_bank         (pair_bank),
+    .pair_left_max     (pair_left_max),
+    .pair_right_max    (pair_right_max),
+    .pair_left_blocks  (pair_left_blocks),
+    .pair_right_blocks (pair_right_blocks),
+    .pair_row          (pair_row),
+    .pair_first        (pair_first),
+    .pair_fb           (pair_fb),
+    .pair_threshold    (pair_threshold),
+    .pair_disp_min     (pair_disp_min),
+    .pair_disp_max     (pair_disp_max),
+    .pair_done         (pair_done),
+    .left_rd_en        (left_rd_en),
+    .left_rd_addr      (left_rd_addr),
+    .left_rd_data      (left_rd_data),
+    .right_rd_en       (right_rd_en),
+    .right_rd_addr     (right_rd_addr),
+    .right_rd_data     (right_rd_data),
+    .cons0_en          (cons0_en),
+    .cons0_we          (cons0_we),
+    .cons0_addr        (cons0_addr),
+    .cons0_wdata       (cons0_wdata),
+    .cons0_rd_data     (cons0_rd_data),
+    .cons1_en          (cons1_en),
+    .cons1_we          (cons1_we),
+    .cons1_addr        (cons1_addr),
+    .cons1_wdata       (cons1_wdata),
+    .cons1_rd_data     (cons1_rd_data),
+    .disp_wr_en        (disp_wr_en),
+    .disp_wr_bank      (disp_wr_bank),
+    .disp_wr_addr      (disp_wr_addr),
+    .disp_wr_data      (disp_wr_data),
+    .disp_full         (disp_full),
+    .disp_done         (disp_done),
+    .disp_row          (disp_row),
+    .disp_first        (disp_first),
+    .disp_fb           (disp_fb)
   );
 
   // ==========================================================================

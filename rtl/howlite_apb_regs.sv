@@ -3,7 +3,7 @@
 // ============================================================================
 
 module howlite_apb_regs #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 12
 ) (
   input  logic        pclk,
   input  logic        prst_n,

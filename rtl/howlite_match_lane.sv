@@ -3,7 +3,7 @@
 // ============================================================================
 
 module howlite_match_lane #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 12
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -21,7 +21,6 @@ module howlite_match_lane #(
   input  logic [WINDOW_DEPTH/4-1:0]     head_slot,
   input  logic [WINDOW_DEPTH-1:0]       entry_live,
   input  logic [WINDOW_DEPTH-1:0]       entry_head,
-  input  logic [WINDOW_DEPTH-1:0]       ring_upper,
   input  logic [WINDOW_DEPTH-1:0]       ring_start,
 
   output logic                          active,
@@ -39,11 +38,15 @@ module howlite_match_lane #(
   output logic [9:0]                    result_column
 );
 
+  localparam int SLOTS = WINDOW_DEPTH / 4;
+
   logic [15:0]             target;
   logic [WINDOW_DEPTH-1:0] candidate;
-  logic [WINDOW_DEPTH-1:0] prefix_all;
-  logic [WINDOW_DEPTH-1:0] prefix_upper;
+  logic [WINDOW_DEPTH-1:0] local_prefix;
   logic [WINDOW_DEPTH-1:0] thermometer;
+  logic [SLOTS-1:0]        slot_any;
+  logic [SLOTS-1:0]        slot_earlier;
+  logic [SLOTS-1:0]        slot_first;
   logic                    below;
   logic                    match;
 
@@ -54,36 +57,53 @@ module howlite_match_lane #(
     end
   end
 
+  // prefix within each slot
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_prefix
+    howlite_prefix_or #(
+      .WIDTH (4)
+    ) u_prefix (
+      .value  (candidate[4 * slot +: 4]),
+      .prefix (local_prefix[4 * slot +: 4])
+    );
+  end
+
+  // Crossing in an earlier slot of the ring, as a sum of products over the
+  // one-hot head slot. This keeps a full prefix over the entries off the
+  // window loop.
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_any[slot] = |candidate[4 * slot +: 4];
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic seen;
+      slot_earlier[slot] = 1'b0;
+      seen               = 1'b0;
+      for (int distance = 1; distance < SLOTS; distance++) begin
+        seen               = seen | slot_any[(slot - distance + SLOTS) % SLOTS];
+        slot_earlier[slot] = slot_earlier[slot]
+                           | (head_slot[(slot - distance + SLOTS) % SLOTS] & seen);
+      end
+      // without a head, ring order starts at slot 0
+      for (int earlier = 0; earlier < slot; earlier++) begin
+        slot_earlier[slot] = slot_earlier[slot] | (~|head_slot & slot_any[earlier]);
+      end
+    end
+  end
+
   // first crossing in ring order from the head slot
-  howlite_prefix_or #(
-    .WIDTH (WINDOW_DEPTH)
-  ) u_prefix_all (
-    .value  (candidate),
-    .prefix (prefix_all)
-  );
+  always_comb begin
+    for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+      thermometer[entry] = local_prefix[entry] | slot_earlier[entry / 4];
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_first[slot] = slot_any[slot] & ~slot_earlier[slot];
+    end
+  end
 
-  howlite_prefix_or #(
-    .WIDTH (WINDOW_DEPTH)
-  ) u_prefix_upper (
-    .value  (candidate & ring_upper),
-    .prefix (prefix_upper)
-  );
-
-  assign thermometer = prefix_upper
-                     | (~ring_upper & ({WINDOW_DEPTH{prefix_upper[WINDOW_DEPTH-1]}} | prefix_all));
-  assign crossing = prefix_all[WINDOW_DEPTH-1];
+  assign crossing = |slot_any;
 
   // Read ports in two levels. Each slot finds its own first candidate from
-  // the compares alone, and a short prefix over the slots picks the slot, so
-  // the capture does not wait for the full prefix.
-  localparam int SLOTS = WINDOW_DEPTH / 4;
-
-  logic [SLOTS-1:0]       slot_any;
-  logic [SLOTS-1:0]       slot_upper;
-  logic [SLOTS-1:0]       slot_prefix_all;
-  logic [SLOTS-1:0]       slot_prefix_upper;
-  logic [SLOTS-1:0]       slot_thermometer;
-  logic [SLOTS-1:0]       slot_first;
+  // the compares alone, and the slot select picks the slot.
   logic [SLOTS-1:0][3:0]  local_first;
   logic [SLOTS-1:0][31:0] local_high;
   logic [SLOTS-1:0][31:0] local_low;
@@ -93,37 +113,6 @@ module howlite_match_lane #(
   logic [31:0]            read_low;
   logic [9:0]             read_column;
   logic                   low_live;
-
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_any[slot]   = |candidate[4 * slot +: 4];
-      slot_upper[slot] = ring_upper[4 * slot];
-    end
-  end
-
-  howlite_prefix_or #(
-    .WIDTH (SLOTS)
-  ) u_slot_prefix_all (
-    .value  (slot_any),
-    .prefix (slot_prefix_all)
-  );
-
-  howlite_prefix_or #(
-    .WIDTH (SLOTS)
-  ) u_slot_prefix_upper (
-    .value  (slot_any & slot_upper),
-    .prefix (slot_prefix_upper)
-  );
-
-  assign slot_thermometer = slot_prefix_upper
-                          | (~slot_upper & ({SLOTS{slot_prefix_upper[SLOTS-1]}} | slot_prefix_all));
-
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_first[slot] = slot_any[slot]
-                       & (head_slot[slot] | ~slot_thermometer[(slot - 1 + SLOTS) % SLOTS]);
-    end
-  end
 
   // the entry before a slot's first entry is the last entry of the previous slot
   always_comb begin

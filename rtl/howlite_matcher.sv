@@ -3,7 +3,7 @@
 // ============================================================================
 
 module howlite_matcher #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,6 +13,8 @@ module howlite_matcher #(
   input  logic        pair_bank,
   input  logic [15:0] pair_left_max,
   input  logic [15:0] pair_right_max,
+  input  logic [31:0] pair_left_blocks,
+  input  logic [31:0] pair_right_blocks,
   input  logic [15:0] pair_row,
   input  logic        pair_first,
   input  logic [23:0] pair_fb,
@@ -71,6 +73,7 @@ module howlite_matcher #(
   logic        pass_two_reading;
   logic        cons_final;
   logic [15:0] search_max;
+  logic [31:0] search_blocks;
   logic [1:0]  start_offset;
   logic [15:0] threshold;
   logic [9:0]  disp_min;
@@ -83,10 +86,12 @@ module howlite_matcher #(
 
   logic        search_more;
   logic [7:0]  search_word;
+  logic [8:0]  search_next;
   logic        search_request;
   logic        search_pending;
   logic        search_landing;
   logic [7:0]  land_word;
+  logic [7:0]  land_next;
   logic        first_landing;
   logic        seeking;
   logic        last_invalid;
@@ -104,7 +109,8 @@ module howlite_matcher #(
   logic        push;
 
   logic [2:0]  fifo_count;
-  logic        fifo_pop;
+  logic        fifo_pop_free;
+  logic        fifo_pop_freed;
 
   logic        target_more;
   logic [7:0]  target_word;
@@ -152,7 +158,6 @@ module howlite_matcher #(
   logic [WINDOW_DEPTH/4-1:0]         head_slot;
   logic [WINDOW_DEPTH-1:0]           entry_live;
   logic [WINDOW_DEPTH-1:0]           entry_head;
-  logic [WINDOW_DEPTH-1:0]           ring_upper;
   logic [WINDOW_DEPTH-1:0]           ring_start;
   logic [WINDOW_DEPTH/4-1:0]         slot_write;
   logic [WINDOW_DEPTH/4-1:0][63:0]   slot_phase;
@@ -191,26 +196,29 @@ module howlite_matcher #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state        <= STATE_IDLE;
-      pass_two     <= 1'b0;
-      bank         <= 1'b0;
-      next_bank    <= 1'b0;
-      search_max   <= '0;
-      start_offset <= '0;
+      state         <= STATE_IDLE;
+      pass_two      <= 1'b0;
+      bank          <= 1'b0;
+      next_bank     <= 1'b0;
+      search_max    <= '0;
+      search_blocks <= '0;
+      start_offset  <= '0;
     end else if (start_one) begin
-      state        <= STATE_MATCH;
-      pass_two     <= 1'b0;
-      bank         <= next_bank;
-      next_bank    <= ~next_bank;
-      search_max   <= pair_left_max;
-      start_offset <= pair_disp_min[1:0];
+      state         <= STATE_MATCH;
+      pass_two      <= 1'b0;
+      bank          <= next_bank;
+      next_bank     <= ~next_bank;
+      search_max    <= pair_left_max;
+      search_blocks <= pair_left_blocks;
+      start_offset  <= pair_disp_min[1:0];
     end else if (start_two) begin
-      state        <= STATE_MATCH;
-      pass_two     <= 1'b1;
-      search_max   <= pair_right_max;
-      start_offset <= '0;
+      state         <= STATE_MATCH;
+      pass_two      <= 1'b1;
+      search_max    <= pair_right_max;
+      search_blocks <= pair_right_blocks;
+      start_offset  <= '0;
     end else if (loop_done) begin
-      state        <= pass_two ? STATE_IDLE : STATE_DRAIN;
+      state         <= pass_two ? STATE_IDLE : STATE_DRAIN;
     end
   end
 
@@ -265,9 +273,17 @@ module howlite_matcher #(
   // The credit counts this cycle's window refill. Without it the FIFO would
   // need a fifth entry to keep one word a clock.
   assign search_go = matching & search_more & ~pass_ended
-                   & (((3'(search_flight) + fifo_count) != 3'd4) | fifo_pop);
+                   & (((3'(search_flight) + fifo_count) != 3'd4) | fifo_pop_free | fifo_pop_freed);
 
   assign exhausted = ~search_more & (search_flight == '0) & (fifo_count == '0);
+
+  // A word in a block without a valid phase is read alone, as the separator
+  // or to be dropped, and the fetch moves on to the next block. This also
+  // covers a pass that starts inside such a block.
+  assign search_next = search_blocks[search_word[7:3]] ? 9'(search_word) + 9'd1
+                                                       : {1'b0, search_word[7:3], 3'd0} + 9'd8;
+  assign land_next   = search_blocks[land_word[7:3]] ? land_word + 8'd1
+                                                     : {land_word[7:3] + 5'd1, 3'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -284,8 +300,8 @@ module howlite_matcher #(
         search_more <= 1'b1;
         search_word <= start_two ? 8'd0 : pair_disp_min[9:2];
       end else if (search_go) begin
-        search_more <= (search_word != 8'd255);
-        search_word <= search_word + 8'd1;
+        search_more <= ~search_next[8];
+        search_word <= search_next[7:0];
       end
     end
   end
@@ -323,7 +339,7 @@ module howlite_matcher #(
       last_invalid  <= 1'b0;
     end else begin
       if (search_landing) begin
-        land_word     <= land_word + 8'd1;
+        land_word     <= land_next;
         first_landing <= 1'b0;
       end
       if (push) begin
@@ -458,13 +474,13 @@ module howlite_matcher #(
     .push_start       (seeking ? seek_start : 4'b0000),
     .push_word        (land_word),
     .fifo_count       (fifo_count),
-    .fifo_pop         (fifo_pop),
+    .fifo_pop_free    (fifo_pop_free),
+    .fifo_pop_freed   (fifo_pop_freed),
     .lane_active      (lane_active),
     .lane_hold        (lane_hold),
     .lane_thermometer (lane_thermometer),
     .entry_live       (entry_live),
     .entry_head       (entry_head),
-    .ring_upper       (ring_upper),
     .ring_start       (ring_start),
     .head_slot        (head_slot),
     .slot_write       (slot_write),
@@ -506,7 +522,6 @@ module howlite_matcher #(
       .head_slot          (head_slot),
       .entry_live         (entry_live),
       .entry_head         (entry_head),
-      .ring_upper         (ring_upper),
       .ring_start         (ring_start),
       .active             (lane_active[lane]),
       .crossing           (lane_crossing[lane]),

@@ -12,6 +12,7 @@ module howlite_row_pair_ctrl (
   input  logic        left_row_done,
   input  logic        left_done_bank,
   input  logic [15:0] left_row_max,
+  input  logic [31:0] left_row_blocks,
   input  logic        left_row_first,
   output logic [1:0]  left_bank_full,
 
@@ -20,6 +21,7 @@ module howlite_row_pair_ctrl (
   input  logic        right_row_done,
   input  logic        right_done_bank,
   input  logic [15:0] right_row_max,
+  input  logic [31:0] right_row_blocks,
   input  logic        right_row_first,
   output logic [1:0]  right_bank_full,
 
@@ -32,6 +34,8 @@ module howlite_row_pair_ctrl (
   output logic        pair_bank,
   output logic [15:0] pair_left_max,
   output logic [15:0] pair_right_max,
+  output logic [31:0] pair_left_blocks,
+  output logic [31:0] pair_right_blocks,
   output logic [15:0] pair_row,
   output logic        pair_first,
   output logic [23:0] pair_fb,
@@ -65,6 +69,8 @@ module howlite_row_pair_ctrl (
   logic [1:0]  bank_first;
   logic [15:0] left_max [2];
   logic [15:0] right_max [2];
+  logic [31:0] left_blocks [2];
+  logic [31:0] right_blocks [2];
   logic [15:0] bank_row [2];
   logic [15:0] next_row;
   logic [1:0]  snapshot;
@@ -124,12 +130,14 @@ module howlite_row_pair_ctrl (
   always_ff @(posedge clk) begin
     for (int index = 0; index < 2; index++) begin
       if (left_row_done && left_done_bank == index[0]) begin
-        left_max[index]   <= left_row_max;
-        left_first[index] <= left_row_first;
+        left_max[index]    <= left_row_max;
+        left_blocks[index] <= left_row_blocks;
+        left_first[index]  <= left_row_first;
       end
       if (right_row_done && right_done_bank == index[0]) begin
-        right_max[index]   <= right_row_max;
-        right_first[index] <= right_row_first;
+        right_max[index]    <= right_row_max;
+        right_blocks[index] <= right_row_blocks;
+        right_first[index]  <= right_row_first;
       end
       if (complete[index]) begin
         bank_row[index] <= bank_first[index] ? 16'd0 : next_row;
@@ -186,15 +194,17 @@ module howlite_row_pair_ctrl (
   // Matcher hand-off
   // ==========================================================================
 
-  assign pair_valid     = pair_ready[pair_bank];
-  assign pair_left_max  = left_max[pair_bank];
-  assign pair_right_max = right_max[pair_bank];
-  assign pair_row       = bank_row[pair_bank];
-  assign pair_first     = bank_first[pair_bank];
-  assign pair_set       = bank_set[pair_bank];
-  assign pair_fb        = pair_set.fb;
-  assign pair_threshold = pair_set.threshold;
-  assign pair_disp_min  = pair_set.disp_min;
-  assign pair_disp_max  = pair_set.disp_max;
+  assign pair_valid        = pair_ready[pair_bank];
+  assign pair_left_max     = left_max[pair_bank];
+  assign pair_right_max    = right_max[pair_bank];
+  assign pair_left_blocks  = left_blocks[pair_bank];
+  assign pair_right_blocks = right_blocks[pair_bank];
+  assign pair_row          = bank_row[pair_bank];
+  assign pair_first        = bank_first[pair_bank];
+  assign pair_set          = bank_set[pair_bank];
+  assign pair_fb           = pair_set.fb;
+  assign pair_threshold    = pair_set.threshold;
+  assign pair_disp_min     = pair_set.disp_min;
+  assign pair_disp_max     = pair_set.disp_max;
 
 endmodule

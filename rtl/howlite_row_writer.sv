@@ -24,6 +24,7 @@ module howlite_row_writer (
   output logic        row_done,
   output logic        done_bank,
   output logic [15:0] row_max,
+  output logic [31:0] row_blocks,
   output logic        row_first,
   output logic        first_pending
 );
@@ -257,6 +258,31 @@ module howlite_row_writer (
     if (write_now) begin
       wr_addr <= word_addr;
       wr_data <= write_word;
+    end
+  end
+
+  // ==========================================================================
+  // Valid blocks of eight words
+  // ==========================================================================
+
+  logic word_has_valid;
+
+  always_comb begin
+    word_has_valid = 1'b0;
+    for (int position = 0; position < 4; position++) begin
+      word_has_valid = word_has_valid | (write_word[16 * position +: 16] != INVALID);
+    end
+  end
+
+  // A block is cleared by its own first word. Every row writes all 256 words,
+  // padding included, so no row-wide clear is needed.
+  always_ff @(posedge clk) begin
+    if (write_now) begin
+      if (word_addr[2:0] == 3'd0) begin
+        row_blocks[word_addr[7:3]] <= word_has_valid;
+      end else begin
+        row_blocks[word_addr[7:3]] <= row_blocks[word_addr[7:3]] | word_has_valid;
+      end
     end
   end
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module howlite_window #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 12
 ) (
   input  logic                                 clk,
   input  logic                                 test_mode,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module howlite_window_ctrl #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 12
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
@@ -17,14 +17,14 @@ module howlite_window_ctrl #(
   input  logic [3:0]                           push_start,
   input  logic [7:0]                           push_word,
   output logic [2:0]                           fifo_count,
-  output logic                                 fifo_pop,
+  output logic                                 fifo_pop_free,
+  output logic                                 fifo_pop_freed,
 
   input  logic [3:0]                           lane_active,
   input  logic [3:0]                           lane_hold,
   input  logic [3:0][WINDOW_DEPTH-1:0]         lane_thermometer,
   output logic [WINDOW_DEPTH-1:0]              entry_live,
   output logic [WINDOW_DEPTH-1:0]              entry_head,
-  output logic [WINDOW_DEPTH-1:0]              ring_upper,
   output logic [WINDOW_DEPTH-1:0]              ring_start,
   output logic [WINDOW_DEPTH/4-1:0]            head_slot,
 
@@ -111,13 +111,9 @@ module howlite_window_ctrl #(
     end
   end
 
-  // ring masks from the head slot
+  // first entry of the head slot
   always_comb begin
     for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
-      ring_upper[entry] = 1'b0;
-      for (int slot = 0; slot <= entry / 4; slot++) begin
-        ring_upper[entry] = ring_upper[entry] | head_slot[slot];
-      end
       ring_start[entry] = (entry % 4 == 0) && head_slot[entry / 4];
     end
   end
@@ -139,7 +135,10 @@ module howlite_window_ctrl #(
   logic [SLOTS-1:0]        slot_keep;
   logic [SLOTS-1:0]        next_head_slot;
   logic [SLOTS-1:0]        next_tail_slot;
+  logic                    fifo_pop;
   logic [FIFO_DEPTH-1:0]   fifo_taken;
+  logic [SLOTS-1:0]        last_rank;
+  logic [SLOTS-1:0]        last_write;
   logic [FIFO_DEPTH-1:0]   next_read_pointer;
 
   assign hold_any = |lane_hold;
@@ -195,26 +194,43 @@ module howlite_window_ctrl #(
         fifo_taken[entry] = fifo_taken[entry] | (slot_select[slot][entry] & slot_write[slot]);
       end
     end
+  end
+
+  // Pop split by arrival. A ready slot that is free now is known from state,
+  // and only a slot freed by this advance waits for the window loop.
+  assign fifo_pop_free  = |(slot_ready & ~slot_used);
+  assign fifo_pop_freed = |(slot_ready & slot_used & ~slot_keep);
+  assign fifo_pop       = |slot_write;
+
+  // The written slots are always the first ranks after the tail, so the next
+  // read pointer is the entry after the one taken by the last written slot.
+  // Its select is ready before the window loop settles.
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      last_rank[slot]  = tail_slot[(slot - RANKS + 2 * SLOTS) % SLOTS];
+      last_write[slot] = slot_write[slot] & (~slot_write[(slot + 1) % SLOTS] | last_rank[slot]);
+    end
     for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
-      if (&fifo_taken) begin
-        next_read_pointer[entry] = read_pointer[entry];
-      end else begin
-        next_read_pointer[entry] = (fifo_taken[(entry - 1 + FIFO_DEPTH) % FIFO_DEPTH]
-                                    | read_pointer[entry])
-                                 & ~fifo_taken[entry];
+      next_read_pointer[entry] = ~fifo_pop & read_pointer[entry];
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        next_read_pointer[entry] = next_read_pointer[entry]
+                                 | (last_write[slot]
+                                    & slot_select[slot][(entry - 1 + FIFO_DEPTH) % FIFO_DEPTH]);
       end
     end
   end
 
-  assign fifo_pop = |slot_write;
-
-  // first entry at or after the new head, within the new head slot
+  // first entry at or after the new head, within a kept head slot
+  logic [SLOTS-1:0]        keep_head;
   logic [WINDOW_DEPTH-1:0] next_head;
   logic [WINDOW_DEPTH-1:0] start_after;
 
   always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      keep_head[slot] = head_slot[slot] | ~slot_keep[(slot - 1 + SLOTS) % SLOTS];
+    end
     for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
-      next_head[entry] = next_head_slot[entry / 4] & next_after[entry];
+      next_head[entry] = keep_head[entry / 4] & next_after[entry];
       if (entry % 4 != 0) begin
         next_head[entry] = next_head[entry] & ~next_after[entry - 1];
       end
@@ -302,6 +318,26 @@ module howlite_window_ctrl #(
     end
   end
 
+  // Entry state as sums of products rather than a priority mux, so the late
+  // keep term enters one gate before the flop. Keep and write never meet on
+  // one slot.
+  logic [WINDOW_DEPTH-1:0] next_entry_after;
+  logic [WINDOW_DEPTH-1:0] next_entry_live;
+  logic [WINDOW_DEPTH-1:0] next_entry_head;
+
+  always_comb begin
+    for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+      next_entry_after[entry] = (slot_keep[entry / 4] & next_after[entry])
+                              | (slot_write[entry / 4] & start_after[entry])
+                              | ~(slot_keep[entry / 4] | slot_write[entry / 4]);
+      next_entry_live[entry]  = (slot_keep[entry / 4] & next_after[entry] & entry_valid[entry])
+                              | (slot_write[entry / 4] & slot_valid[entry / 4][entry % 4]
+                                 & start_after[entry]);
+      next_entry_head[entry]  = (slot_keep[entry / 4] & next_head[entry])
+                              | (slot_write[entry / 4] & slot_start[entry / 4][entry % 4]);
+    end
+  end
+
   // entries
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -316,25 +352,13 @@ module howlite_window_ctrl #(
       entry_head  <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        for (int position = 0; position < 4; position++) begin
-          if (slot_keep[slot]) begin
-            entry_after[4 * slot + position] <= next_after[4 * slot + position];
-            entry_live[4 * slot + position]  <= next_after[4 * slot + position]
-                                              & entry_valid[4 * slot + position];
-            entry_head[4 * slot + position]  <= next_head[4 * slot + position];
-          end else if (slot_write[slot]) begin
-            entry_valid[4 * slot + position] <= slot_valid[slot][position];
-            entry_after[4 * slot + position] <= start_after[4 * slot + position];
-            entry_live[4 * slot + position]  <= slot_valid[slot][position]
-                                              & start_after[4 * slot + position];
-            entry_head[4 * slot + position]  <= slot_start[slot][position];
-          end else begin
-            entry_after[4 * slot + position] <= 1'b1;
-            entry_live[4 * slot + position]  <= 1'b0;
-            entry_head[4 * slot + position]  <= 1'b0;
-          end
+        if (slot_write[slot]) begin
+          entry_valid[4 * slot +: 4] <= slot_valid[slot];
         end
       end
+      entry_after <= next_entry_after;
+      entry_live  <= next_entry_live;
+      entry_head  <= next_entry_head;
     end
   end
 
