@@ -23,6 +23,7 @@ module howlite_tb;
   localparam logic [11:0] ADDR_THRESHOLD    = 12'h010;
   localparam logic [11:0] ADDR_DISP_RANGE   = 12'h014;
   localparam logic [11:0] ADDR_ROW_COUNT    = 12'h018;
+  localparam int          ROW_PAIR_CYCLES   = 600;
   localparam logic [11:0] ADDR_WINDOW_DEPTH = 12'h01C;
 
   localparam logic [31:0] ID_VALUE          = 32'h484C_5031;
@@ -637,6 +638,13 @@ module howlite_tb;
     $display("cycles between row pairs:%s", text);
   endtask
 
+  // These scenes meet the scene condition, so the row-pair rate must hold
+  task automatic check_row_rate(input string scene, input int cycles);
+    if (cycles > ROW_PAIR_CYCLES) begin
+      fail($sformatf("%s: %0d cycles between row pairs, above %0d", scene, cycles, ROW_PAIR_CYCLES));
+    end
+  endtask
+
   task automatic pulse_core_reset(input real width);
     rst_n = 1'b0;
     #(width);
@@ -765,6 +773,7 @@ module howlite_tb;
     run_frames(0);
     complete_run();
     $display("FIGURE row_cycles %0d", longest_interval(3, row_total[0] - 1));
+    check_row_rate("workload", longest_interval(3, row_total[0] - 1));
   endtask
 
   // ==========================================================================
@@ -802,6 +811,7 @@ module howlite_tb;
     show_intervals();
     $display("FIGURE invalid_row_cycles %0d",
              longest_interval(INVALID_REGION_FIRST, INVALID_REGION_LAST));
+    check_row_rate("invalid region", longest_interval(INVALID_REGION_FIRST, INVALID_REGION_LAST));
   endtask
 
   // ==========================================================================
@@ -813,6 +823,7 @@ module howlite_tb;
     complete_run();
     show_intervals();
     $display("FIGURE plate_row_cycles %0d", longest_interval(PLATE_FIRST, PLATE_LAST));
+    check_row_rate("flat plate", longest_interval(PLATE_FIRST, PLATE_LAST));
   endtask
 
   // ==========================================================================
