@@ -1,0 +1,116 @@
+# ============================================================================
+# Makefile  Howlite-PME implementation flow
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD     ?= build/flow
+RTL       ?= $(sort $(wildcard rtl/*.sv))
+NUM_CORES  = 8
+
+WORK    := $(abspath $(BUILD))
+RESULTS := $(WORK)/results/ihp-sg13g2/howlite/base
+STAMPS  := $(WORK)/stamps
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         WORK_HOME=$(WORK) \
+         NUM_CORES=$(NUM_CORES) \
+         VERILOG_FILES="$(abspath $(RTL))"
+
+.PHONY: all synth floorplan global-place place cts route final checks image ci clean-flow FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+INPUTS_synth     = $(RTL) constraints/func.sdc flow/config.mk
+INPUTS_floorplan = $(WORK)/synth.odb flow/config.mk flow/floorplan.tcl \
+                   flow/scan_replace.tcl flow/macro_placement.tcl \
+                   flow/pin_order.tcl flow/keepout.tcl flow/pdn.tcl \
+                   flow/tracks.tcl flow/fastroute.tcl
+INPUTS_place     = $(WORK)/floorplan.odb flow/config.mk flow/global_place.tcl \
+                   flow/scan_stitch.tcl flow/place.tcl
+INPUTS_cts       = $(WORK)/place.odb flow/config.mk constraints/func.sdc
+INPUTS_route     = $(WORK)/cts.odb flow/config.mk
+INPUTS_final     = $(WORK)/route.odb flow/config.mk
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp is rewritten only when the hash of its inputs differs, so a stage
+# reruns on a change of content and never on a new date alone.
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+$(STAMPS)/floorplan.sha256: $(WORK)/synth.odb
+$(STAMPS)/place.sha256:     $(WORK)/floorplan.odb
+$(STAMPS)/cts.sha256:       $(WORK)/place.odb
+$(STAMPS)/route.sha256:     $(WORK)/cts.odb
+$(STAMPS)/final.sha256:     $(WORK)/route.odb
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+synth: $(WORK)/synth.odb
+$(WORK)/synth.odb: $(STAMPS)/synth.sha256
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(RESULTS)/1_2_yosys.v $(WORK)/synth.v
+	cp $(RESULTS)/1_synth.odb $@
+
+floorplan: $(WORK)/floorplan.odb
+$(WORK)/floorplan.odb: $(STAMPS)/floorplan.sha256
+	$(ORFS) do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $@
+
+# Global placement with its chains, for CI
+global-place: $(WORK)/global_place.odb
+$(WORK)/global_place.odb: $(STAMPS)/place.sha256
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(RESULTS)/3_3_place_gp.odb $@
+
+place: $(WORK)/place.odb
+$(WORK)/place.odb: $(STAMPS)/place.sha256
+	$(ORFS) do-place
+	cp $(RESULTS)/3_place.odb $@
+
+cts: $(WORK)/cts.odb
+$(WORK)/cts.odb: $(STAMPS)/cts.sha256
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $@
+
+route: $(WORK)/route.odb
+$(WORK)/route.odb: $(STAMPS)/route.sha256
+	$(ORFS) do-route
+	cp $(RESULTS)/5_route.odb $@
+
+final: $(WORK)/final.odb
+$(WORK)/final.odb: $(STAMPS)/final.sha256
+	$(ORFS) do-finish do-gds
+	cp $(RESULTS)/6_final.gds $(WORK)/final.gds
+	cp $(RESULTS)/6_final.odb $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+checks: $(WORK)/place.odb
+	ODB=$(WORK)/place.odb FLOORPLAN_REPORT=$(WORK)/reports/ihp-sg13g2/howlite/base/floorplan_size.rpt \
+	  openroad -no_init -exit flow/check_floorplan.tcl
+	ODB=$(WORK)/place.odb openroad -no_init -exit flow/window_distance.tcl
+
+image: $(WORK)/place.odb
+	ODB=$(WORK)/place.odb IMAGE=$(WORK)/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/layout_image.tcl
+
+ci:
+	signoff run signoff/howlite.toml --only lock,design,bench
+	flow/ci_place.sh
+	signoff run signoff/howlite.toml --early build/flow/ci/global_place.odb
+
+clean-flow:
+	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS) $(WORK)/*.odb
