@@ -83,8 +83,9 @@ has the phase of left column c + d.
      - A word decided in cycle k lands at edge k+3, so the window settled
        at 3 columns a clock at depth 16 and 2 at depth 12.
      - serious
-     - A prefetch FIFO of three words, filled on credit, for the phase
-       and for the shadow.
+     - A prefetch FIFO filled on credit, for the phase and for the
+       shadow. It holds five words, because the request is made from
+       registered state alone to keep it off the window loop.
      - ``workload`` row_cycles; ``tests/depth_sweep.sh``
    * - DR-8
      - With a binary head, the first-crossing detect and the add took

@@ -83,8 +83,10 @@ entries around the crossing for the one-hot read ports. The furthest stop of the
 group is the AND of the lanes' thermometer codes, whose first entry is
 the new head.
 
-A prefetch FIFO of three words sits between the SRAM read registers and
-the window, because a word is decided two cycles before it lands. Words
+A prefetch FIFO of five words sits between the SRAM read registers and
+the window, because a word is decided two cycles before it lands and the
+request is made from registered state alone, so it stays off the window
+loop. Words
 whose four phases are all invalid are dropped after the first of a run,
 and the row writer's block map lets the fetch step over blocks of 32
 columns without a valid phase, one read cycle a block.

@@ -52,7 +52,9 @@ module howlite_matcher #(
   output logic [23:0] disp_fb
 );
 
-  localparam int TARGET_FIFO_DEPTH = 4;
+  localparam int SEARCH_FIFO_DEPTH  = 5;
+  localparam int TARGET_FIFO_DEPTH  = 5;
+  localparam int TARGET_INDEX_WIDTH = $clog2(TARGET_FIFO_DEPTH);
 
   typedef enum logic [1:0] {
     STATE_IDLE,
@@ -109,8 +111,6 @@ module howlite_matcher #(
   logic        push;
 
   logic [2:0]  fifo_count;
-  logic        fifo_pop_free;
-  logic        fifo_pop_freed;
 
   logic        target_more;
   logic [7:0]  target_word;
@@ -121,8 +121,8 @@ module howlite_matcher #(
   logic [1:0]  target_flight;
   logic [TARGET_FIFO_DEPTH-1:0][63:0] target_fifo;
   logic [TARGET_FIFO_DEPTH-1:0][3:0]  target_fifo_active;
-  logic [1:0]  target_read;
-  logic [1:0]  target_write;
+  logic [TARGET_INDEX_WIDTH-1:0]      target_read;
+  logic [TARGET_INDEX_WIDTH-1:0]      target_write;
   logic [2:0]  target_count;
   logic [63:0] target_landed;
   logic [3:0]  target_landed_active;
@@ -270,10 +270,11 @@ module howlite_matcher #(
 
   assign search_flight = 2'(search_request) + 2'(search_pending) + 2'(search_landing);
 
-  // The credit counts this cycle's window refill. Without it the FIFO would
-  // need a fifth entry to keep one word a clock.
+  // The credit leaves out this cycle's FIFO pop, so the request depends on
+  // registered state only and stays off the window loop. The pop returns its
+  // credit a clock later, and the extra FIFO entry covers that clock.
   assign search_go = matching & search_more & ~pass_ended
-                   & (((3'(search_flight) + fifo_count) != 3'd4) | fifo_pop_free | fifo_pop_freed);
+                   & ((4'(search_flight) + 4'(fifo_count)) < 4'(SEARCH_FIFO_DEPTH));
 
   assign exhausted = ~search_more & (search_flight == '0) & (fifo_count == '0);
 
@@ -355,8 +356,9 @@ module howlite_matcher #(
 
   assign target_flight = 2'(target_request) + 2'(target_pending) + 2'(target_landing);
 
+  // credit without this cycle's group load, as for the searched row
   assign target_go = matching & target_more & ~pass_ended
-                   & (((3'(target_flight) + target_count) != 3'd4) | target_pop);
+                   & ((4'(target_flight) + 4'(target_count)) < 4'(TARGET_FIFO_DEPTH));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -409,10 +411,12 @@ module howlite_matcher #(
       target_count <= '0;
     end else begin
       if (target_push) begin
-        target_write <= target_write + 2'd1;
+        target_write <= (target_write == TARGET_INDEX_WIDTH'(TARGET_FIFO_DEPTH - 1))
+                      ? '0 : target_write + 1'b1;
       end
       if (target_pop) begin
-        target_read <= target_read + 2'd1;
+        target_read <= (target_read == TARGET_INDEX_WIDTH'(TARGET_FIFO_DEPTH - 1))
+                     ? '0 : target_read + 1'b1;
       end
       target_count <= target_count + 3'(target_push) - 3'(target_pop);
     end
@@ -461,7 +465,8 @@ module howlite_matcher #(
   // ==========================================================================
 
   howlite_window_ctrl #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
+    .WINDOW_DEPTH (WINDOW_DEPTH),
+    .FIFO_DEPTH   (SEARCH_FIFO_DEPTH)
   ) u_window_ctrl (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -474,8 +479,6 @@ module howlite_matcher #(
     .push_start       (seeking ? seek_start : 4'b0000),
     .push_word        (land_word),
     .fifo_count       (fifo_count),
-    .fifo_pop_free    (fifo_pop_free),
-    .fifo_pop_freed   (fifo_pop_freed),
     .lane_active      (lane_active),
     .lane_hold        (lane_hold),
     .lane_thermometer (lane_thermometer),

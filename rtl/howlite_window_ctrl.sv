@@ -3,7 +3,8 @@
 // ============================================================================
 
 module howlite_window_ctrl #(
-  parameter int WINDOW_DEPTH = 12
+  parameter int WINDOW_DEPTH = 12,
+  parameter int FIFO_DEPTH   = 5
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
@@ -17,8 +18,6 @@ module howlite_window_ctrl #(
   input  logic [3:0]                           push_start,
   input  logic [7:0]                           push_word,
   output logic [2:0]                           fifo_count,
-  output logic                                 fifo_pop_free,
-  output logic                                 fifo_pop_freed,
 
   input  logic [3:0]                           lane_active,
   input  logic [3:0]                           lane_hold,
@@ -34,11 +33,8 @@ module howlite_window_ctrl #(
   output logic [WINDOW_DEPTH/4-1:0][7:0]       slot_word
 );
 
-  // Four entries, because three words are in flight between the fetch
-  // decision and the push.
-  localparam int SLOTS      = WINDOW_DEPTH / 4;
-  localparam int FIFO_DEPTH = 4;
-  localparam int RANKS      = (SLOTS < FIFO_DEPTH) ? SLOTS : FIFO_DEPTH;
+  localparam int SLOTS = WINDOW_DEPTH / 4;
+  localparam int RANKS = (SLOTS < FIFO_DEPTH) ? SLOTS : FIFO_DEPTH;
 
   // ==========================================================================
   // State
@@ -196,11 +192,7 @@ module howlite_window_ctrl #(
     end
   end
 
-  // Pop split by arrival. A ready slot that is free now is known from state,
-  // and only a slot freed by this advance waits for the window loop.
-  assign fifo_pop_free  = |(slot_ready & ~slot_used);
-  assign fifo_pop_freed = |(slot_ready & slot_used & ~slot_keep);
-  assign fifo_pop       = |slot_write;
+  assign fifo_pop = |slot_write;
 
   // The written slots are always the first ranks after the tail, so the next
   // read pointer is the entry after the one taken by the last written slot.
