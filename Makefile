@@ -108,9 +108,7 @@ image: $(WORK)/place.odb
 	  openroad -no_init -exit flow/layout_image.tcl
 
 ci:
-	signoff run signoff/howlite.toml --only lock,design,bench
-	flow/ci_place.sh
-	signoff run signoff/howlite.toml --early build/flow/ci/global_place.odb
+	bash tests/ci.sh
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS) $(WORK)/*.odb

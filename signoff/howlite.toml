@@ -6,9 +6,9 @@ include = "signoff/howlite.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/results/6_final.odb"
-gds   = "build/flow/results/6_final.gds"
+synth = "build/flow/synth.v"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
 
 # Modes
 [[mode]]
@@ -29,3 +29,47 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# ----------------------------------------------------------------------------
+# Port budgets that the specification leaves to the block
+# ----------------------------------------------------------------------------
+
+# Scan ports carry no function in func; they keep the stream budgets there.
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.7]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# Clocks, resets and test controls are driven like every other input.
+[[timing.port]]
+name   = ["clk", "pclk", "rst_n", "presetn", "scan_en", "test_mode"]
+driver = "sg13g2_buf_4"
+
+# Shift mode keeps the functional budgets on stream and APB ports.
+[[timing.port]]
+name      = ["s_left_*", "s_right_*", "m_point_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.7]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["paddr", "psel", "penable", "pwrite", "pwdata", "pstrb", "pready", "prdata", "pslverr"]
+modes     = ["shift"]
+input_ns  = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# Tester budget of the scan ports at the 40 ns shift clock.
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
