@@ -210,7 +210,24 @@ SRAMs. One SRAM is 784.48 x 118.78 um (93,180 um2), so the eight take
 and the core width is the square root of 1.6 times that area. The
 planning estimate A = 500,000 um2 gives a core of 1,940 x 1,212 um. The
 floorplan script computes the outline from the synthesized netlist at
-every run until RTL freeze, when it is fixed (section 10).
+every run until RTL freeze, when it is fixed (section 10). The 1.6:1
+ratio applies to the die, with a core margin of 10 um on every side.
+
+The synthesized cell area of run place-03 (depth 12, ABC buffers
+removed) is about 784,000 um2. It gives the outline below.
+
+=================== ==================
+Dimension           place-03
+=================== ==================
+Core                2,138.88 x 1,326.78 um
+Die                 2,159.04 x 1,349.46 um
+Die area            2.914 mm2
+Utilization, start  53.1%
+=================== ==================
+
+With this core the channels are wider than the planning sketch: channel
+N 198.7 um, channel M 380.2 um, the south band 268.4 um and the spine
+569.9 um.
 
 7.2 Macros and channels
 -----------------------
@@ -271,15 +288,30 @@ through every chain on the final netlist.
 9 Measured sizes
 ================
 
-The synthesized cell counts at each window depth tried are listed below.
-The figures come from the flow's synthesis of the commit named in the
-README.
+The cell counts at each window depth tried are listed below. The first
+three columns come from a plain Yosys synthesis (abc mapping for 7.4 ns,
+slow library) of commit 9deec5f, the last from the flow's synthesis,
+which keeps the adders unmapped by abc for speed and counts the SRAMs
+and the abc buffers too.
 
-============= =========== ===============================
-WINDOW_DEPTH  Cells       Note
-============= =========== ===============================
-16            pending     planned depth
-============= =========== ===============================
+============= ============== ==============================
+WINDOW_DEPTH  Yosys, abc     Flow synthesis
+============= ============== ==============================
+12            39,398         58,120 (run place-03)
+16            42,259         61,421 (run place-02, earlier RTL)
+24            48,226         not run
+============= ============== ==============================
+
+Depth 12 gives the count nearest the planned 31,000 and is the built
+depth. It meets the row-pair rate with 546 cycles in the sustained
+workload. The design is still well above the planned size with the
+parameter at its lowest. The planned size is therefore corrected to
+about 58,000 cells in the flow's synthesis, of which about 6,800 are
+flops. The window takes a small share of it: the four match lanes with
+their interpolation pipelines, the two depth lanes with their three
+multipliers each (about 15,000 cells together) and the SRAM read
+registers make up most of the rest. The specification's ceiling of
+62,000 cells holds.
 
 10 RTL freeze
 =============
