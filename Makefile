@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          NUM_CORES=$(NUM_CORES) \
          VERILOG_FILES="$(abspath $(RTL))"
 
-.PHONY: all synth floorplan global-place place cts route final checks image ci clean-flow FORCE
+.PHONY: all synth floorplan global-place place cts route final checks image scan-shift ci clean-flow FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -106,6 +106,11 @@ checks: $(WORK)/place.odb
 image: $(WORK)/place.odb
 	ODB=$(WORK)/place.odb IMAGE=$(WORK)/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/layout_image.tcl
+
+# Shift through every chain of the placed netlist
+scan-shift: $(WORK)/place.odb
+	ODB=$(WORK)/place.odb NETLIST=$(WORK)/place.v openroad -no_init -exit flow/write_netlist.tcl
+	bash tests/scan_shift.sh $(WORK)/place.v $(WORK)/logs/ihp-sg13g2/howlite/base/3_3_place_gp.log
 
 ci:
 	bash tests/ci.sh

@@ -100,7 +100,29 @@ row-buffer read mux into the matcher's word landing:
     ---------------------------------------------------------------------------------
                                         -0.046   slack (VIOLATED)
 
-4 Unchecked
+4 Scan
+======
+
+``make scan-shift`` wrote the placed netlist and shifted a random
+pattern through all eight chains at once (Icarus, kit cell models with
+1 ns on the flop outputs). Every flop of the netlist lies on a chain.
+
+.. code-block:: text
+
+    flops 6825, on chains 6825, latches 0, macros 8, cells 68664
+    chain   length  domain   inv  checked  errors  result
+    0          947  clk        0      965       0  pass
+    1          948  clk        0      964       0  pass
+    ...
+    6          948  clk        0      964       0  pass
+    7          190  pclk       0     1722       0  pass
+    SCAN SHIFT PASS
+
+The same script failed, as it should, on a stitched test netlist with
+two flops of one chain swapped and on one with a scan-data pin tied
+low.
+
+5 Unchecked
 ===========
 
 Clock tree, routing and hold were not run. The window distance misses

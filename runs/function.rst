@@ -1,0 +1,60 @@
+.. ==========================================================================
+.. function.rst  Bench, coverage and mutant results
+.. ==========================================================================
+
+=====================================
+Function checks of the RTL
+=====================================
+
+1 Runs
+======
+
+``signoff run signoff/howlite.toml --only lock,design,bench,coverage,mutants``
+was made on the RTL of commit a57d395 with the bench as it stands, and
+the bench alone again on commit 1a88b40. All eleven bench runs pass
+bit-exact on both.
+
+================= ==================== =====================
+Figure            Limit                Result
+================= ==================== =====================
+bench_row_cycles  600                  546
+invalid region    600 (bench check)    580
+flat plate d 300  600 (bench check)    585
+Lines covered     90%                  99.8%
+Branches covered  90%                  99.5%
+Mutants, all      26 of 30             26 of 30
+Mutants, control  14 of 20             17 of 20
+================= ==================== =====================
+
+2 Mutant history
+================
+
+The first draw caught 25 of 30. One survivor, a stuck bit of the ring
+mask in the upper prefix of a lane, was answered with rows whose targets
+are invalid in rotating lane patterns, so that each lane in turn is the
+furthest stop. After the lane crossing detect was restructured, the draw
+changed and a survivor in the row writer's block map (a constant bit of
+the invalid code) changed only the cycle count. The workload, the
+invalid region and the flat plate at the largest disparity are now held
+to 600 cycles a row pair, which catches it.
+
+3 Survivors
+===========
+
+These mutants survive the bench. Each is listed with the reading made
+of it. None was proved equivalent by the tool.
+
+======================================================= =============================================
+Mutant                                                  Reading
+======================================================= =============================================
+row count synchronizer output never reset               visible only in the first pclk cycles after
+                                                        an APB reset; the specification lets
+                                                        ROW_COUNT lag, so no test can demand 0 there
+SRAM read flag stuck at 1 on the capture clock gate     the macro output holds between reads, so the
+                                                        extra loads carry the same value
+slot prefix term of lane 0 stuck at 1                   not analysed further; a test is still owed
+lane 3 target register never reset                      the register is written before it is read
+row writer head stuck in the row-end term               not analysed further; a test is still owed
+row number bit 12 stuck at 0                            needs 4,096 row pairs in one frame
+fetch end flag stuck in the lane's exhausted term       not analysed further; a test is still owed
+======================================================= =============================================
