@@ -101,7 +101,8 @@ has the phase of left column c + d.
      - Entry slices, each entry's flops beside its comparators, measured
        by script.
      - ``flow/window_distance.tcl`` on the placed and final databases,
-       seen to fail on a bad placement
+       seen to fail on a bad placement. Still open: 1,299.9 um in run
+       place-03
    * - DR-10
      - The spine between channels offered 57,000 um2 against 240,000 um2
        of matcher.
