@@ -10,9 +10,9 @@ Function checks of the RTL
 ======
 
 ``signoff run signoff/howlite.toml --only lock,design,bench,coverage,mutants``
-was made on the RTL of commit a57d395 with the bench as it stands, and
-the bench alone again on commit 1a88b40. All eleven bench runs pass
-bit-exact on both.
+was made by CI's script (``make ci``) in a fresh clone of commit
+baeeeec, whose RTL is that of commit 1a88b40. All eleven bench runs
+pass bit-exact.
 
 ================= ==================== =====================
 Figure            Limit                Result

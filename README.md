@@ -24,8 +24,8 @@ early constraint checks. No SIGNOFF PASS exists yet.
 | Row pair rate, 400 invalid columns | 600 cycles | 580 cycles | bench `invalid` |
 | Row pair rate, depths 12 / 16 / 24 | 600 cycles | 546 / 544 / 542 | `tests/depth_sweep.sh` |
 | Points bit-exact against the model | all runs | 11 of 11 runs | bench |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `signoff --only mutants` |
-| Line and branch coverage | 90% | pass | `signoff --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff --only mutants` |
+| Line and branch coverage | 90% | 99.8% lines, 99.5% branches | `signoff --only coverage` |
 | Synthesized cells | about 31,000 planned, 62,000 ceiling | 58,120 with SRAMs and abc buffers | run place-03 |
 | Outline | 1.6:1, long edge south, 53% | die 2,159.04 x 1,349.46 um, 53.1% | run place-03 |
 | Window flop to comparator | 250 um | **1,299.9 um, missed** | run place-03 |
