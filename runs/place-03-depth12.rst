@@ -122,10 +122,31 @@ The same script failed, as it should, on a stitched test netlist with
 two flops of one chain swapped and on one with a scan-data pin tied
 low.
 
-5 Unchecked
+5 Hold
+====
+
+Hold was read with OpenSTA on the placed database at the fast corner
+(1.32 V, -40 C; the SRAM's fast view is its -55 C one), ideal clocks and
+placement parasitics, in func mode.
+
+.. code-block:: text
+
+    worst slack min -0.23
+    tns min -51.82
+    u_cons1/u_macro/A_DIN[43] (RM_IHPSG13_1P_256x64_c2_bm_bist)    0.38    0.16   -0.23 (VIOLATED)
+    HOLD_VIOLATIONS 393 ON_SRAM_PINS 393
+
+Every one of the 393 endpoints is an SRAM input, whose fast-corner hold
+requirement is 0.38 ns. No register-to-register path misses. The misses
+are repairable: the plan clocks the SRAMs about 0.8 ns ahead of the
+registers, which the SRAM inputs' 5 ns of setup slack allows, and hold
+buffers at the pins remain as the fallback. The clock tree has not been
+built, so the figure is not final.
+
+6 Unchecked
 ===========
 
-Clock tree, routing and hold were not run. The window distance misses
+Clock tree and routing were not run. The window distance misses
 its limit by a factor of five: the window and the four lanes form one
 cluster about 1 mm wide, and some shadow flops follow the consistency
 SRAMs into channel N. A fence for the matcher diverged in global

@@ -30,7 +30,7 @@ early constraint checks. No SIGNOFF PASS exists yet.
 | Outline | 1.6:1, long edge south, 53% | die 2,159.04 x 1,349.46 um, 53.1% | run place-03 |
 | Window flop to comparator | 250 um | **1,299.9 um, missed** | run place-03 |
 | Scan shift through eight chains | every chain | 8 of 8 pass (7 x 947-948 clk, 190 pclk) | `make scan-shift`, place-03 |
-| Hold, fast corner | 0 ns | not measured yet | |
+| Hold, fast corner | 0 ns | -0.23 ns at 393 SRAM inputs only, ideal clocks | run place-03 |
 | Static IR drop | 3% | not measured yet | |
 | DRC, LVS, antenna | clean | not run yet | |
 
@@ -49,8 +49,10 @@ Open (each is a row of `signoff/pending`):
   not form the planned entry slices and a fence for the matcher
   diverged in global placement;
 - clock tree, routing, GDS and every layout, deck and final-netlist
-  check are not built yet, so hold, IR drop, DRC, LVS and antennas are
-  unmeasured; the crossing schemes are not listed;
+  check are not built yet, so IR drop, DRC, LVS and antennas are
+  unmeasured and hold is known only with ideal clocks (393 SRAM input
+  pins short by up to 0.23 ns at the fast corner); the crossing schemes
+  are not listed;
 - the synthesized size is about twice the planned 31,000 cells, which
   the plan records as a corrected planned size;
 - RTL freeze is not declared.
