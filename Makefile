@@ -30,7 +30,7 @@ INPUTS_floorplan = $(WORK)/synth.odb flow/config.mk flow/floorplan.tcl \
                    flow/pin_order.tcl flow/keepout.tcl flow/pdn.tcl \
                    flow/tracks.tcl flow/fastroute.tcl
 INPUTS_place     = $(WORK)/floorplan.odb flow/config.mk flow/global_place.tcl \
-                   flow/scan_stitch.tcl flow/place.tcl
+                   flow/scan_stitch.tcl flow/place.tcl flow/window_clusters.tcl
 INPUTS_cts       = $(WORK)/place.odb flow/config.mk constraints/func.sdc
 INPUTS_route     = $(WORK)/cts.odb flow/config.mk
 INPUTS_final     = $(WORK)/route.odb flow/config.mk

@@ -1,0 +1,113 @@
+# ============================================================================
+# window_clusters.tcl  Placement clusters for the search window
+# ============================================================================
+
+set block [ord::get_db_block]
+
+set window_pattern {^u_matcher/u_window[./]}
+set lane_pattern   {^u_matcher/g_lane\\\[[0-3]\\\]\.u_lane/}
+set fanout_limit   16
+
+proc find_root {parent_name key} {
+  upvar 1 $parent_name parent
+  while {$parent($key) ne $key} {
+    set parent($key) $parent($parent($key))
+    set key $parent($key)
+  }
+  return $key
+}
+
+# ----------------------------------------------------------------------------
+# Window flops and their lane loads
+# ----------------------------------------------------------------------------
+
+# A region fence around the window and lanes makes global placement diverge
+# (GPL-0302, GPL-0305), because the region counts every fixed area of the
+# core as its own. The window flops are instead clustered with the lane cells
+# they drive, and a cluster is placed as one object.
+set wide_flops {}
+array set parent {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || ![regexp $window_pattern [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Q]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp $lane_pattern [[$iterm getInst] getName]]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+
+  # The word index flops reach most lane cells and would merge every cluster
+  # into one, so they only take the loads left over at the end.
+  if {[llength $loads] > $fanout_limit} {
+    lappend wide_flops [list $inst $loads]
+    continue
+  }
+
+  set parent($inst) $inst
+  foreach load $loads {
+    if {![info exists parent($load)]} {
+      set parent($load) $load
+    }
+    set flop_root [find_root parent $inst]
+    set load_root [find_root parent $load]
+    if {$flop_root ne $load_root} {
+      set parent($flop_root) $load_root
+    }
+  }
+}
+if {[array size parent] == 0} {
+  utl::error FLW 921 "no window flop matching $window_pattern drives a lane cell"
+}
+
+# ----------------------------------------------------------------------------
+# Clusters
+# ----------------------------------------------------------------------------
+
+# Flops that share a lane cell, one bit of every slot, form one cluster.
+set clusters [dict create]
+foreach key [array names parent] {
+  dict lappend clusters [find_root parent $key] $key
+}
+
+set taken         [dict create]
+set cluster_count 0
+set cell_count    0
+set largest       0
+dict for {root cluster} $clusters {
+  foreach inst $cluster {
+    dict set taken [$inst getName] 1
+  }
+  if {[llength $cluster] > 1} {
+    gpl::placement_cluster_cmd $cluster
+    incr cluster_count
+    incr cell_count [llength $cluster]
+    set largest [expr {max($largest, [llength $cluster])}]
+  }
+}
+
+foreach entry $wide_flops {
+  lassign $entry flop loads
+  set cluster [list $flop]
+  foreach load $loads {
+    if {![dict exists $taken [$load getName]]} {
+      dict set taken [$load getName] 1
+      lappend cluster $load
+    }
+  }
+  if {[llength $cluster] > 1} {
+    gpl::placement_cluster_cmd $cluster
+    incr cluster_count
+    incr cell_count [llength $cluster]
+  }
+}
+
+puts [format "Window clusters   %d" $cluster_count]
+puts [format "Clustered cells   %d" $cell_count]
+puts [format "Largest cluster   %d" $largest]
+puts [format "Wide flops        %d" [llength $wide_flops]]
