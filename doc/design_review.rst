@@ -99,10 +99,10 @@ has the phase of left column c + d.
        than one region within 250 um of all its points can hold.
      - serious
      - Entry slices, each entry's flops beside its comparators, measured
-       by script.
+       by script. Placement clusters of each window flop with its lane
+       loads stand in for a fence, which diverges in global placement.
      - ``flow/window_distance.tcl`` on the placed and final databases,
-       seen to fail on a bad placement. Still open: 1,299.9 um in run
-       place-03
+       seen to fail on a bad placement; 124.1 um in run place-04
    * - DR-10
      - The spine between channels offered 57,000 um2 against 240,000 um2
        of matcher.

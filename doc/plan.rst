@@ -265,7 +265,14 @@ four lane comparators. A square whose every point lies within 250 um of
 every other holds about 31,000 um2, less than the 60,000 to 69,000 um2
 that the window and its 64 comparators need, so the slices are spread
 along channel M. ``flow/window_distance.tcl`` measures the largest
-distance from every window flop to every comparator cell it drives.
+distance from every window flop to every lane cell it drives.
+
+A region fence does not serve: in this OpenROAD build a region counts
+the core's whole fixed area as its own, and global placement diverges
+(GPL-0305). Before global placement, ``flow/window_clusters.tcl``
+therefore groups each window flop with the lane cells it drives, and
+the global placer moves each group as one object. Run place-04 gives a
+largest distance of 124.1 um.
 
 7.4 Power grid
 --------------
