@@ -88,7 +88,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model self-test, `signoff run --only lock,design,bench,mutants`,
+It runs the model self-test, `signoff run --only lock,design,bench,coverage,mutants`,
 the depth sweep, the flow through placement, `signoff run --early` on the
 placed database, the floorplan and scan check, the cell count and the
 four-state simulation. `make place` builds the flow to placement;
