@@ -265,7 +265,8 @@ module howlite_row_writer (
   // Valid blocks of eight words
   // ==========================================================================
 
-  logic word_has_valid;
+  logic        word_has_valid;
+  logic [31:0] block_valid;
 
   always_comb begin
     word_has_valid = 1'b0;
@@ -279,9 +280,9 @@ module howlite_row_writer (
   always_ff @(posedge clk) begin
     if (write_now) begin
       if (word_addr[2:0] == 3'd0) begin
-        row_blocks[word_addr[7:3]] <= word_has_valid;
+        block_valid[word_addr[7:3]] <= word_has_valid;
       end else begin
-        row_blocks[word_addr[7:3]] <= row_blocks[word_addr[7:3]] | word_has_valid;
+        block_valid[word_addr[7:3]] <= block_valid[word_addr[7:3]] | word_has_valid;
       end
     end
   end
@@ -293,30 +294,58 @@ module howlite_row_writer (
   logic [15:0] phase_even;
   logic [15:0] phase_odd;
   logic [15:0] beat_max;
-  logic [15:0] max_next;
+  logic [15:0] beat_max_q;
+  logic        beat_start_q;
+  logic        beat_valid_q;
+  logic [15:0] max_running;
+  logic        row_first_running;
+  logic        row_end_q;
+  logic        row_end_bank_q;
 
   assign phase_even = (head.data[15:0]  == INVALID) ? 16'd0 : head.data[15:0];
   assign phase_odd  = (head.data[31:16] == INVALID) ? 16'd0 : head.data[31:16];
   assign beat_max   = (phase_odd > phase_even) ? phase_odd : phase_even;
-  assign max_next   = (at_row_start || beat_max > row_max) ? beat_max : row_max;
 
+  // The beat maximum is registered before it meets the running maximum, so
+  // the row is reported one cycle after its last write.
   always_ff @(posedge clk) begin
     if (pop) begin
-      row_max <= max_next;
+      beat_max_q   <= beat_max;
+      beat_start_q <= at_row_start;
+    end
+    if (beat_valid_q && (beat_start_q || beat_max_q > max_running)) begin
+      max_running <= beat_max_q;
     end
     if (row_start) begin
-      row_first <= head.frame;
+      row_first_running <= head.frame;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_done  <= 1'b0;
-      done_bank <= 1'b0;
+      beat_valid_q   <= 1'b0;
+      row_end_q      <= 1'b0;
+      row_end_bank_q <= 1'b0;
+      row_done       <= 1'b0;
+      done_bank      <= 1'b0;
     end else begin
-      row_done  <= row_end;
-      done_bank <= bank;
+      beat_valid_q   <= pop;
+      row_end_q      <= row_end;
+      row_end_bank_q <= bank;
+      row_done       <= row_end_q;
+      done_bank      <= row_end_bank_q;
     end
   end
+
+  // The next row can start in the cycle after row_end and then rewrites the
+  // first flag and block 0, so both are held for row_done here.
+  always_ff @(posedge clk) begin
+    if (row_end_q) begin
+      row_first  <= row_first_running;
+      row_blocks <= block_valid;
+    end
+  end
+
+  assign row_max = max_running;
 
 endmodule
