@@ -24,15 +24,20 @@ all: place
 # Stage inputs
 # ----------------------------------------------------------------------------
 
-INPUTS_synth     = $(RTL) constraints/func.sdc flow/config.mk
-INPUTS_floorplan = $(WORK)/synth.odb flow/config.mk flow/floorplan.tcl \
-                   flow/scan_replace.tcl flow/macro_placement.tcl \
-                   flow/pin_order.tcl flow/keepout.tcl flow/pdn.tcl \
-                   flow/tracks.tcl flow/fastroute.tcl
-INPUTS_place     = $(WORK)/floorplan.odb flow/config.mk flow/global_place.tcl \
-                   flow/scan_stitch.tcl flow/place.tcl flow/window_clusters.tcl
-INPUTS_cts       = $(WORK)/place.odb flow/config.mk constraints/func.sdc
-INPUTS_route     = $(WORK)/cts.odb flow/config.mk
+INPUTS_synth     = $(RTL) constraints/func.sdc flow/config.mk flow/synth.mk
+INPUTS_floorplan = $(WORK)/synth.odb flow/config.mk flow/floorplan.mk \
+                   flow/floorplan.tcl flow/scan_replace.tcl \
+                   flow/macro_placement.tcl flow/pin_order.tcl \
+                   flow/keepout.tcl flow/pdn.tcl flow/tracks.tcl \
+                   flow/fastroute.tcl
+INPUTS_place     = $(WORK)/floorplan.odb flow/config.mk flow/place.mk \
+                   flow/window_clusters.tcl flow/global_place.tcl \
+                   flow/scan_stitch.tcl flow/place.tcl
+INPUTS_cts       = $(WORK)/place.odb flow/config.mk flow/cts.mk \
+                   constraints/func.sdc flow/cts_prepare.tcl \
+                   flow/cts_sram_clock.tcl flow/cts.tcl
+INPUTS_route     = $(WORK)/cts.odb flow/config.mk flow/route.mk \
+                   flow/global_route.tcl flow/detail_route.tcl
 INPUTS_final     = $(WORK)/route.odb flow/config.mk
 
 # ----------------------------------------------------------------------------
@@ -43,7 +48,7 @@ INPUTS_final     = $(WORK)/route.odb flow/config.mk
 # reruns on a change of content and never on a new date alone.
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
+	@sha256sum $(INPUTS_$*) | cut -d" " -f1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
 
 $(STAMPS)/floorplan.sha256: $(WORK)/synth.odb

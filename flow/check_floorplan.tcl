@@ -55,14 +55,25 @@ foreach path [list $database $config_file $size_report] {
   }
 }
 
+# config.mk includes one settings file for each stage
 set settings [dict create]
-set stream [open $config_file]
-foreach line [split [read $stream] "\n"] {
-  if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+set config_files [list $config_file]
+while {[llength $config_files]} {
+  set path [lindex $config_files 0]
+  set config_files [lrange $config_files 1 end]
+  if {![file readable $path]} {
+    abort "cannot read $path"
   }
+  set stream [open $path]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    } elseif {[regexp {^\s*include\s+\$\(HOWLITE_FLOW\)/(\S+)\s*$} $line -> included]} {
+      lappend config_files [file join [file dirname $config_file] $included]
+    }
+  }
+  close $stream
 }
-close $stream
 
 set recorded [dict create]
 set stream [open $size_report]
@@ -80,7 +91,7 @@ close $stream
 foreach name {START_UTILIZATION DIE_ASPECT_RATIO MACRO_PLACE_HALO MIN_ROUTING_LAYER
               MAX_ROUTING_LAYER GPL_TIMING_DRIVEN CORNERS} {
   if {![dict exists $settings $name]} {
-    abort "$config_file does not set $name"
+    abort "flow settings do not set $name"
   }
 }
 foreach name {cell_area_um2 macro_area_um2} {

@@ -48,6 +48,11 @@ puts "Rebuffer chain cells [llength $chained]"
 if {[llength $chained]} {
   remove_buffers {*}$chained
   estimate_parasitics -placement
+
+  # The removed chains leave long wires on weak drivers, which are buffered
+  # again for slew and load before sizing takes over.
+  repair_design -match_cell_footprint
+  estimate_parasitics -placement
   repair_timing -setup -skip_buffering -repair_tns $::env(TNS_END_PERCENT) -match_cell_footprint
 }
 

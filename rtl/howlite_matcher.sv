@@ -472,6 +472,7 @@ module howlite_matcher #(
     .rst_n            (rst_n),
     .test_mode        (test_mode),
     .clear            (pass_start),
+    .landing          (search_landing),
     .push             (push),
     .push_phase       (landed_phase),
     .push_shadow      (landed_shadow),

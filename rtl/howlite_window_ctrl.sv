@@ -11,6 +11,7 @@ module howlite_window_ctrl #(
   input  logic                                 test_mode,
   input  logic                                 clear,
 
+  input  logic                                 landing,
   input  logic                                 push,
   input  logic [63:0]                          push_phase,
   input  logic [63:0]                          push_shadow,
@@ -237,14 +238,17 @@ module howlite_window_ctrl #(
   // Registers
   // ==========================================================================
 
-  // FIFO data, one clock gate per entry to keep the push decision off a wide enable
+  // FIFO data, one clock gate per entry. Every landed word is written into
+  // the entry at the write pointer, which the fetch credit keeps free, and
+  // push alone decides whether the entry is used. The gate's enable then
+  // comes from flops and stays clear of the word checks.
   for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
 
     logic entry_clk;
 
     howlite_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (push & write_pointer[entry]),
+      .enable    (landing & write_pointer[entry]),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
