@@ -17,8 +17,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          NUM_CORES=$(NUM_CORES) \
          VERILOG_FILES="$(abspath $(RTL))"
 
-.PHONY: all synth floorplan global-place place cts route final checks image scan-shift ci clean-flow FORCE
-all: place
+.PHONY: all synth floorplan global-place place cts route final views signoff own-checks \
+        checks image scan-shift ci clean-flow FORCE
+all: final
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -97,7 +98,52 @@ final: $(WORK)/final.odb
 $(WORK)/final.odb: $(STAMPS)/final.sha256
 	$(ORFS) do-finish do-gds
 	cp $(RESULTS)/6_final.gds $(WORK)/final.gds
+	cp $(RESULTS)/6_final.v $(WORK)/final.v
+	cp $(RESULTS)/6_final.spef $(WORK)/final.spef
 	cp $(RESULTS)/6_final.odb $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS := $(WORK)/views
+
+views: $(WORK)/final.odb
+	mkdir -p $(VIEWS)
+	cp $(WORK)/final.gds $(VIEWS)/howlite.gds
+	cp $(WORK)/final.v $(VIEWS)/howlite.v
+	cp $(WORK)/final.spef $(VIEWS)/howlite.spef
+	cp constraints/func.sdc $(VIEWS)/howlite_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/howlite_shift.sdc
+	VIEW=lef ODB=$(WORK)/final.odb OUTPUT=$(VIEWS)/howlite.lef \
+	  openroad -no_init -exit flow/views.tcl
+	for corner in slow fast; do \
+	  VIEW=$$corner ODB=$(WORK)/final.odb SDC=constraints/func.sdc SPEF=$(WORK)/final.spef \
+	    OUTPUT=$(VIEWS)/howlite_$$corner.lib openroad -no_init -exit flow/views.tcl || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_OUT := build/signoff/howlite
+
+# The whole sign-off run, then the project's own checks on the same layout
+signoff: $(WORK)/final.odb
+	signoff run signoff/howlite.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT); \
+	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+own-checks: $(WORK)/final.odb
+	ODB=$(WORK)/final.odb FLOORPLAN_REPORT=$(WORK)/reports/ihp-sg13g2/howlite/base/floorplan_size.rpt \
+	  openroad -no_init -exit flow/check_floorplan.tcl
+	ODB=$(WORK)/final.odb openroad -no_init -exit flow/window_distance.tcl
+	for corner in slow fast; do \
+	  CORNER=$$corner ODB=$(WORK)/final.odb SDC=constraints/func.sdc \
+	    SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    openroad -no_init -exit flow/clock_report.tcl || exit 1; \
+	done
+	bash tests/scan_shift.sh $(WORK)/final.v $(WORK)/logs/ihp-sg13g2/howlite/base/3_3_place_gp.log
+	bash tests/four_state.sh $(WORK)/final.v
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -53,6 +53,10 @@ set apb_outputs [get_ports {pready prdata[*] pslverr}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# Long wires on weak drivers are buffered to this transition, well inside
+# the library's 2.5 ns, so that delays stay inside the characterized range.
+set_max_transition 1.0 [current_design]
+
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 

@@ -56,6 +56,10 @@ set apb_scan_output   [get_ports {scan_out[7]}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# Long wires on weak drivers are buffered to this transition, well inside
+# the library's 2.5 ns, so that delays stay inside the characterized range.
+set_max_transition 1.0 [current_design]
+
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 set window_pattern {^u_matcher/u_window[./]}
 set lane_pattern   {^u_matcher/g_lane\\\[[0-3]\\\]\.u_lane/}
-set fanout_limit   16
+set fanout_limit   32
 
 proc find_root {parent_name key} {
   upvar 1 $parent_name parent
@@ -83,27 +83,55 @@ dict for {root cluster} $clusters {
   foreach inst $cluster {
     dict set taken [$inst getName] 1
   }
+}
+
+# A wide flop joins the cluster that holds most of its loads, or gathers the
+# loads that no cluster holds.
+set cluster_of [dict create]
+dict for {root cluster} $clusters {
+  foreach inst $cluster {
+    dict set cluster_of [$inst getName] $root
+  }
+}
+set wide_members [dict create]
+foreach entry $wide_flops {
+  lassign $entry flop loads
+  set votes [dict create]
+  set free {}
+  foreach load $loads {
+    if {[dict exists $cluster_of [$load getName]]} {
+      dict incr votes [dict get $cluster_of [$load getName]]
+    } elseif {![dict exists $taken [$load getName]]} {
+      dict set taken [$load getName] 1
+      lappend free $load
+    }
+  }
+  set best ""
+  set best_votes 0
+  dict for {root count} $votes {
+    if {$count > $best_votes} {
+      set best $root
+      set best_votes $count
+    }
+  }
+  if {$best ne "" && [llength [dict get $clusters $best]] > 1} {
+    dict lappend wide_members $best $flop
+  } elseif {[llength $free]} {
+    gpl::placement_cluster_cmd [concat [list $flop] $free]
+    incr cluster_count
+    incr cell_count [expr {[llength $free] + 1}]
+  }
+}
+
+dict for {root cluster} $clusters {
+  if {[dict exists $wide_members $root]} {
+    set cluster [concat $cluster [dict get $wide_members $root]]
+  }
   if {[llength $cluster] > 1} {
     gpl::placement_cluster_cmd $cluster
     incr cluster_count
     incr cell_count [llength $cluster]
     set largest [expr {max($largest, [llength $cluster])}]
-  }
-}
-
-foreach entry $wide_flops {
-  lassign $entry flop loads
-  set cluster [list $flop]
-  foreach load $loads {
-    if {![dict exists $taken [$load getName]]} {
-      dict set taken [$load getName] 1
-      lappend cluster $load
-    }
-  }
-  if {[llength $cluster] > 1} {
-    gpl::placement_cluster_cmd $cluster
-    incr cluster_count
-    incr cell_count [llength $cluster]
   }
 }
 

@@ -5,9 +5,13 @@
 include = "signoff/howlite.limits.toml"
 design  = "design.json"
 
+# The layout stage can be set for an early look (-D layout=place)
+[vars]
+layout = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
+odb   = "build/flow/$layout.odb"
 gds   = "build/flow/final.gds"
 
 # Modes
@@ -73,3 +77,32 @@ input_ns  = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_cdc.request", "u_config_cdc.acknowledge", "u_config_cdc.has_set",
+          "u_config_cdc.core_alive", "u_point_out.row_count_gray"]
+reason = "request and acknowledge of the configuration handshake, core status levels and the Gray-coded row count, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_cdc.send_buffer"]
+reason = "the configuration set is held while the request is raised and is captured by the clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+modes  = ["func"]
+reason = "APB reset, asserted asynchronously and released through its synchronizer"
