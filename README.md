@@ -9,18 +9,17 @@ depth point (Z = fB/d) for every left pixel on a 96-bit AXI4-Stream
 output. It holds eight 256x64 SRAMs and one search window of
 standard-cell flops.
 
-![Placed layout, run place-04](runs/place.png)
+![Placed layout, run place-07](runs/place.png)
 
-The figures below come from the RTL of commit `1a88b40`, in the runs
-named in the last column. Run place-03 is the flow before the window
-placement clusters and run place-04 the flow as it stands. The design is **not signed off**:
+The placement figures below come from commit `b12d5b2` (run place-07),
+the function figures from the CI run named in the last column. The design is **not signed off**:
 the flow stops after placement, and `signoff run` has been made only
 for the function checks (lock, design, bench, coverage, mutants) and the
 early constraint checks. No SIGNOFF PASS exists yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, OCV 5% | 7.407 ns | WNS -0.046 ns, TNS -0.63 ns after placement, ideal clocks (place-03); **-1.143 ns**, -43.29 ns with the window clusters (place-04) | runs place-03, place-04 |
+| Core clock, slow corner, OCV 5% | 7.407 ns, placement within -0.37 ns | WNS -0.074 ns, TNS -0.64 ns after placement, ideal clocks | run place-07 |
 | Row pair rate, sustained workload | 600 cycles | 546 cycles (WINDOW_DEPTH 12) | bench `workload` |
 | Row pair rate, 400 invalid columns | 600 cycles | 580 cycles | bench `invalid` |
 | Row pair rate, depths 12 / 16 / 24 | 600 cycles | 546 / 544 / 542 | `tests/depth_sweep.sh` |
@@ -29,7 +28,7 @@ early constraint checks. No SIGNOFF PASS exists yet.
 | Line and branch coverage | 90% | 99.8% lines, 99.5% branches | `signoff --only coverage` |
 | Synthesized cells | about 31,000 planned, 62,000 ceiling | 58,120 with SRAMs and abc buffers | run place-03 |
 | Outline | 1.6:1, long edge south, 53% | die 2,159.04 x 1,349.46 um, 53.1% | run place-03 |
-| Window flop to comparator | 250 um | 124.1 um (place-04); 1,299.9 um without clusters (place-03) | runs place-04, place-03 |
+| Window flop to comparator | 250 um | 59.1 um | run place-07 |
 | Scan shift through eight chains | every chain | 8 of 8 pass (7 x 947-948 clk, 190 pclk) | `make scan-shift`, place-03 |
 | Hold, fast corner | 0 ns | -0.23 ns at 393 SRAM inputs only, ideal clocks | run place-03 |
 | Static IR drop | 3% | not measured yet | |
@@ -40,16 +39,11 @@ early constraint checks. No SIGNOFF PASS exists yet.
 Closed: the specification, the reference model, the full RTL, the
 testbench with all eleven runs bit-exact, mutants and coverage, the
 throughput at window depths 12, 16 and 24, and a placed database on the
-designed floorplan.
+designed floorplan that meets the placement slack target and the window
+distance (run place-07).
 
 Open (each is a row of `signoff/pending`):
 
-- placed setup slack: no one database meets both the slack and the
-  window distance yet. With the window clusters (place-04) the distance
-  is 124.1 um but the slack is -1.143 ns, on the right row writer's
-  row-maximum path, which the clusters pushed south across the SRAM
-  tier; without them (place-03) the slack is -0.046 ns and the distance
-  1,299.9 um. The row-maximum update is to be split over two cycles;
 - clock tree, routing, GDS and every layout, deck and final-netlist
   check are not built yet, so IR drop, DRC, LVS and antennas are
   unmeasured and hold is known only with ideal clocks (393 SRAM input
