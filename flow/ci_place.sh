@@ -194,7 +194,20 @@ for mode in func shift; do
   fi
 done
 
-if ! ODB="$build/global_place.odb" FLOORPLAN_REPORT="$reports/floorplan_size.rpt" \
+# Global placement leaves cells off the rows, and a cell that happens to sit
+# on a row inside an SRAM halo is not yet legal. The floorplan check reads
+# the placement after legalization.
+cat > "$build/legalize.tcl" <<EOF
+read_db $build/global_place.odb
+detailed_placement
+write_db $build/legalized.odb
+EOF
+if ! timeout 10m openroad -no_init -exit "$build/legalize.tcl" > "$build/legalize.log" 2>&1 \
+   || [ ! -s "$build/legalized.odb" ]; then
+  tail -20 "$build/legalize.log"
+  echo "CI PLACE FAIL: legalization of the global placement"
+  verdict=1
+elif ! ODB="$build/legalized.odb" FLOORPLAN_REPORT="$reports/floorplan_size.rpt" \
      openroad -no_init -exit flow/check_floorplan.tcl > "$build/check_floorplan.log" 2>&1; then
   verdict=1
 fi
