@@ -145,6 +145,29 @@ period (7.407 ns) with the clock latency ignored, and their hold checks
 are cut. Every such crossing is a two-flop synchronizer or data held
 stable by the four-phase configuration handshake.
 
+4.1 Clock trees
+---------------
+
+Each clock gets one register tree from the tree builder, with sinks in
+clusters of eight at most (the kit's fanout limit of 8) and trunk buffers
+every 200 um. The 26 clock gates of clk are clocked from a short tree of
+their own and each drives a subtree to its registers.
+
+The SRAM clock pins are taken off the tree builder and hung on the
+register tree node that leads the mean register arrival by 0.8 ns at the
+slow corner (``flow/cts_sram_clock.tcl``). The lead comes from buffer
+delay, so it shrinks to about half at the fast corner, where the SRAM
+inputs also need about half the hold time.
+
+After the tree the functional SDC is read again, so that the port
+budgets count from the real mean arrival, and setup and hold are
+repaired with scan_en left free, so that the scan shift paths get hold
+repair at the functional period too. ``flow/clock_report.tcl`` measures
+latency and skew at one corner per session. Its targets are a register
+skew of 0.3 ns at most, the window that sign-off applies to port
+registers, and an SRAM lead of 0.5 to 1.1 ns at the slow corner (0.25 to
+0.6 ns at the fast corner).
+
 5 Ports and budgets
 ===================
 

@@ -8,8 +8,9 @@
 
 set corner     $::env(CORNER)
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.30}]
-set lead_min   [expr {[info exists ::env(LEAD_MIN)] ? $::env(LEAD_MIN) : 0.50}]
-set lead_max   [expr {[info exists ::env(LEAD_MAX)] ? $::env(LEAD_MAX) : 1.10}]
+
+# The lead is made of buffer delay, so the window scales with the corner
+set lead_window [dict create slow {0.50 1.10} fast {0.25 0.60}]
 
 # ----------------------------------------------------------------------------
 # Design and libraries
@@ -25,6 +26,7 @@ if {![dict exists $libraries $corner]} {
   puts "ERROR: unknown corner $corner"
   exit 1
 }
+lassign [dict get $lead_window $corner] lead_min lead_max
 foreach library [dict get $libraries $corner] {
   read_liberty $library
 }
@@ -50,6 +52,7 @@ set lines {}
 
 foreach clock {clk pclk} {
   set register_arrivals {}
+  set register_names {}
   set sram_arrivals {}
   foreach pin [all_registers -clock_pins -clock $clock] {
     set arrival [get_property $pin arrival_max_rise]
@@ -61,6 +64,7 @@ foreach clock {clk pclk} {
       lappend sram_arrivals $arrival
     } else {
       lappend register_arrivals $arrival
+      lappend register_names [list [get_full_name $pin] $arrival]
     }
   }
 
@@ -76,6 +80,13 @@ foreach clock {clk pclk} {
   set skew     [expr {$latest - $earliest}]
   lappend lines [format "%-5s %-8s %6d %8.3f %8.3f %8.3f %8.3f" \
                    $clock registers $count $earliest $mean $latest $skew]
+  set ordered [lsort -real -index 1 $register_names]
+  foreach entry [lrange $ordered 0 2] {
+    lappend lines [format "      earliest %8.3f %s" [lindex $entry 1] [lindex $entry 0]]
+  }
+  foreach entry [lrange $ordered end-2 end] {
+    lappend lines [format "      latest   %8.3f %s" [lindex $entry 1] [lindex $entry 0]]
+  }
   if {$skew > $skew_limit} {
     puts [format "FAIL: %s register skew %.3f ns above %.3f ns" $clock $skew $skew_limit]
     incr failures
