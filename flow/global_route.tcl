@@ -2,9 +2,11 @@
 # global_route.tcl  Routing capacity by layer
 # ============================================================================
 
-# Crowding Metal2 slows detailed routing most, so Metal2 and Metal3 keep more
-# room than the upper layers. The placer ran with a flat 0.3.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Metal2 to Metal4 are blocked over the SRAMs and Metal5 runs horizontally,
+# so every vertical route between the tiers passes the spine on Metal2 and
+# Metal4. Those keep most of their capacity. Metal3 keeps a little more room
+# for pin access than the upper layers.
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
