@@ -236,21 +236,30 @@ floorplan script computes the outline from the synthesized netlist at
 every run until RTL freeze, when it is fixed (section 10). The 1.6:1
 ratio applies to the die, with a core margin of 10 um on every side.
 
-The synthesized cell area of run place-03 (depth 12, ABC buffers
-removed) is about 784,000 um2. It gives the outline below.
+At RTL freeze (section 10) the outline was fixed from the frozen
+netlist. Its synthesized standard cells take 766,983.2 um2 once the abc
+buffers are removed, so the core area is
 
-=================== ==================
-Dimension           place-03
-=================== ==================
-Core                2,138.88 x 1,326.78 um
-Die                 2,159.04 x 1,349.46 um
-Die area            2.914 mm2
-Utilization, start  53.1%
-=================== ==================
+    (745,444.3 + 766,983.2) / 0.53 = 2,853,637 um2
+
+The core starts on the first site and row boundary beyond the 10 um
+margin, 10.08 um from the west and east edges and 11.34 um from the south
+and north edges. Whole rows and sites then give the outline below.
+
+=================== ======================= ==============
+Dimension           Width x height (um)     Area (mm2)
+=================== ======================= ==============
+Die                 2,165.280 x 1,353.240   2.930
+Core                2,145.120 x 1,330.560   2.854
+=================== ======================= ==============
+
+The die ratio is 1.6001:1 and the starting utilization 52.99%.
+``flow/floorplan.tcl`` holds these figures and still derives the outline
+from the netlist, printing a warning when the two differ by more than a
+row or a site.
 
 With this core the channels are wider than the planning sketch: channel
-N 198.7 um, channel M 380.2 um, the south band 268.4 um and the spine
-569.9 um.
+N 202.5 um and channel M 380.2 um.
 
 7.2 Macros and channels
 -----------------------
@@ -327,7 +336,7 @@ and the abc buffers too.
 ============= ============== ==============================
 WINDOW_DEPTH  Yosys, abc     Flow synthesis
 ============= ============== ==============================
-12            39,398         58,120 (run place-03)
+12            39,398         58,296 (RTL freeze; 58,120 in run place-03)
 16            42,259         61,421 (run place-02, earlier RTL)
 24            48,226         not run
 ============= ============== ==============================
@@ -346,4 +355,9 @@ registers make up most of the rest. The specification's ceiling of
 10 RTL freeze
 =============
 
-RTL freeze is not yet declared.
+RTL freeze is declared at the commit that fixed the outline in
+``flow/floorplan.tcl``. The RTL itself last changed in commit 02973b7,
+where the window FIFO entry gates took their enable from the landing
+flag. At freeze the flow's synthesis gives 58,296 cells with the SRAMs
+and the abc buffers, and the outline of section 7.1. Later RTL changes
+need a reason from a report, a review finding or a failing test.

@@ -55,6 +55,20 @@ set die_height  [expr {$core_height + 2.0 * $margin_y}]
 set die_width   [expr {round($ratio * $die_height / $site_width) * $site_width}]
 set core_width  [expr {$die_width - 2.0 * $margin_x}]
 
+# Frozen outline
+# The outline was fixed at RTL freeze from the frozen netlist. The derived
+# outline is still computed and printed, so that a later change in size shows.
+set frozen_die_width  2165.280
+set frozen_die_height 1353.240
+if {abs($die_width - $frozen_die_width) > $site_width || abs($die_height - $frozen_die_height) > $row_height} {
+  puts [format "Floorplan WARNING the netlist gives a die of %.3f x %.3f um, the frozen die is %.3f x %.3f um" \
+          $die_width $die_height $frozen_die_width $frozen_die_height]
+}
+set die_width   $frozen_die_width
+set die_height  $frozen_die_height
+set core_width  [expr {$die_width - 2.0 * $margin_x}]
+set core_height [expr {$die_height - 2.0 * $margin_y}]
+
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
                         [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
