@@ -11,7 +11,9 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
-# Repair at this stage may not remove buffers. In run route-08 a removed
-# buffer stayed in the router's pin access cache, and the incremental route
-# after hold repair stopped with DRT-9419 (instance not found).
-set ::env(SKIP_BUFFER_REMOVAL) 1
+# No timing repair at this stage. In runs route-08 and route-09 the
+# incremental route after hold repair stopped with DRT-9419 on a resized
+# gate that the router's pin access no longer knew, with and without buffer
+# removal. Setup and hold are repaired after detailed routing instead, on
+# extracted parasitics (flow/eco.tcl).
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
