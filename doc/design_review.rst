@@ -11,7 +11,8 @@ Howlite-PME design review
 
 The plan was reviewed from the requirements and the plan alone, by
 working concrete cases through it. A second reading of the plan added
-DR-14 to DR-17. Each finding below gives the failing case, its severity,
+DR-14 to DR-17, and DR-18 and DR-19 record the changes that the first
+placement and clock tree runs called for. Each finding below gives the failing case, its severity,
 the fix now in the specification or the reason for none, and the test or
 run that covers it. Bench runs are named by their plusarg (``+test=``).
 In the cases, phase rows rise 48 LSB per column, and a right column c
@@ -161,3 +162,24 @@ has the phase of left column c + d.
        interface specification requires the source to restart both
        cameras at the same frame.
      - ``reset_core``
+   * - DR-18
+     - Placement with the window clusters (run place-04): the row
+       maximum took two 16-bit invalid checks and two compares after
+       the capture flops in one cycle, and missed setup by 1.14 ns.
+     - serious
+     - The beat maximum is registered first. The row-done strobe, its
+       bank, the first flag and the block map follow one cycle later,
+       the last two held at the earlier strobe because the next row may
+       start in the cycle after the row ends. Row throughput is
+       unchanged.
+     - every bench run; runs place-05 and place-07
+   * - DR-19
+     - Clock tree trial on run place-04: the window FIFO entry gates are
+       clocked about 1.2 ns ahead of the registers, and their enable
+       came through the SRAM read select and the landed word checks, so
+       the gate enable check missed by 2.8 ns.
+     - serious
+     - Every landed word is written into the entry at the write pointer,
+       which the fetch credit keeps free, and the push decision only
+       marks the entry used. The gate enable comes from two flops.
+     - every bench run; runs place-06 and cts-07
