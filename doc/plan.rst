@@ -34,19 +34,19 @@ depth stage, then the matcher, then the phase inputs.
 The units, their modules and their storage are listed below. Each module
 is in a file of its own name under ``rtl/``.
 
-=================== ========================================= ==========================================
-Unit                Modules                                   Storage
-=================== ========================================= ==========================================
-Row buffers         ``howlite_row_writer`` (one per camera)   u_rowbuf_left0/1, u_rowbuf_right0/1
-Search window       ``howlite_window``, ``howlite_window_ctrl`` WINDOW_DEPTH x 32 flops, prefetch FIFO
-Match lanes         ``howlite_match_lane`` x4,                pipeline registers
+=================== ============================================== ==========================================
+Unit                Modules                                        Storage
+=================== ============================================== ==========================================
+Row buffers         ``howlite_row_writer`` (one per camera)        u_rowbuf_left0/1, u_rowbuf_right0/1
+Search window       ``howlite_window``, ``howlite_window_ctrl``      WINDOW_DEPTH x 32 flops, prefetch FIFO
+Match lanes         ``howlite_match_lane`` x4,                     pipeline registers
                     ``howlite_interp`` x4
-Consistency         ``howlite_consistency``                   u_cons0, u_cons1, window shadow
-Depth               ``howlite_depth_lane`` x2,                u_disp0, u_disp1
+Consistency         ``howlite_consistency``                        u_cons0, u_cons1, window shadow
+Depth               ``howlite_depth_lane`` x2,                     u_disp0, u_disp1
                     ``howlite_depth_ctrl``
-Registers, output   ``howlite_apb_regs``, ``howlite_config_cdc``, configuration and status registers
+Registers, output   ``howlite_apb_regs``, ``howlite_config_cdc``,    configuration and status registers
                     ``howlite_point_out``
-=================== ========================================= ==========================================
+=================== ============================================== ==========================================
 
 Every SRAM is reached through ``howlite_sram_256x64``. The wrapper ties
 the BIST inputs low, A_DLY high and the bit mask high, since every write

@@ -52,7 +52,7 @@ OpenSTA on its placed database (placement parasitics), the place-03
 figures come from the flow's report.
 
 The worst path runs from the row-pair bank select through the top's
-row-buffer read mux into the matcher's word landing:
+row-buffer read mux into the matcher's word landing::
 
     Startpoint: u_row_pair_ctrl.pair_bank$_DFFE_PN0P_
                 (rising edge-triggered flip-flop clocked by clk)
@@ -123,7 +123,7 @@ two flops of one chain swapped and on one with a scan-data pin tied
 low.
 
 5 Hold
-====
+======
 
 Hold was read with OpenSTA on the placed database at the fast corner
 (1.32 V, -40 C; the SRAM's fast view is its -55 C one), ideal clocks and

@@ -2,9 +2,9 @@
 .. place-05-row-writer.rst  Row-maximum pipeline and FIFO gate enable
 .. ==========================================================================
 
-==================================================
+====================================================
 Runs place-05 and place-06: row writer and FIFO gate
-==================================================
+====================================================
 
 1 Purpose
 =========

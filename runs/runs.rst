@@ -8,25 +8,36 @@ Howlite-PME runs
 
 Every flow run that decided something is listed below, with its record
 where it has one. Timing is at the slow corner in func mode, with 5%
-derates and ideal clocks, after detailed placement. Area is the
-synthesized area with the SRAMs. No run has reached the clock tree,
-so hold, overflow and DRC counts do not exist yet.
+derates, after the stage named; placement runs use ideal clocks. Area
+is the synthesized area with the SRAMs up to place-04.
 
-========= ========= ========== ======== ========== ======= ========== ======== =============== ====================
-Run       Commit    Depth      Stage    WNS (ns)   TNS     Hold       Overflow DRC             Area (mm2)
-========= ========= ========== ======== ========== ======= ========== ======== =============== ====================
-place-01  9deec5f   16         place    -1.654     -634.4  not run    not run  not run         not read
-place-02  a57d395   12         place    -0.90      -8.52   not run    not run  not run         not read
-place-03  1a88b40   12         place    -0.046     -0.63   -0.23 (1)  not run  not run         1.559
-place-04  1a88b40   12         place    -1.143     -43.29  not run    not run  not run         1.559
-place-05  5089bd0   12         place    -0.675     -40.60  not run    not run  not run         not read
-place-06  02973b7   12         place    -0.765     -9.13   not run    not run  not run         not read
-place-07  b12d5b2   12         place    -0.074     -0.64   not run    not run  not run         1.754 (2)
-========= ========= ========== ======== ========== ======= ========== ======== =============== ====================
+======== ======= ===== ===== ========= ======== ========= ======== ======= ==========
+Run      Commit  Depth Stage WNS (ns)  TNS      Hold      Overflow DRC     Area (mm2)
+======== ======= ===== ===== ========= ======== ========= ======== ======= ==========
+place-01 9deec5f 16    place -1.654    -634.4   not run   not run  not run not read
+place-02 a57d395 12    place -0.90     -8.52    not run   not run  not run not read
+place-03 1a88b40 12    place -0.046    -0.63    -0.23 (1) not run  not run 1.559
+place-04 1a88b40 12    place -1.143    -43.29   not run   not run  not run 1.559
+place-05 5089bd0 12    place -0.675    -40.60   not run   not run  not run not read
+place-06 02973b7 12    place -0.765    -9.13    not run   not run  not run not read
+place-07 b12d5b2 12    place -0.074    -0.64    not run   not run  not run 1.754 (2)
+cts-07   b12d5b2 12    cts   -0.12     -1.60    0.05 (3)  not run  not run 1.866 (2)
+route-07 4b1a64f 12    grt   not read  not read not read  5,620    not run not read
+route-08 04770f6 12    grt   stopped   stopped  stopped   0        not run not read
+route-09 1078dc4 12    grt   stopped   stopped  stopped   0        not run not read
+route-10 ab6e995 12    grt   -2.94 (4) -424.7   not read  0        not run not read
+route-11 b44094b 12    drt   -0.94 (4) -14.41   -0.35 (4) 0        4 (5)   not read
+======== ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
 
 (2) Placed area, cells and SRAMs, from run place-07 on.
+
+(3) Fast corner after the clock tree, placement parasitics.
+
+(4) Estimate after global routing.
+
+(5) Router markers at its 25th iteration, with the run still going.
 
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06 moved the row maximum and the FIFO gate enable off the worst
@@ -37,5 +48,6 @@ against 250 um).
 Records: ``place-01-first.rst``, ``place-03-depth12.rst`` (which also
 covers place-02), ``place-04-window-clusters.rst``,
 ``place-05-row-writer.rst`` (place-05 and place-06),
-``place-07-clusters.rst`` and ``function.rst`` for the function checks.
+``place-07-clusters.rst``, ``cts-07.rst``, ``route-07-to-11.rst`` and
+``function.rst`` for the function checks.
 The layout picture ``place.png`` is that of run place-07.

@@ -11,27 +11,36 @@ standard-cell flops.
 
 ![Placed layout, run place-07](runs/place.png)
 
-The placement figures below come from commit `b12d5b2` (run place-07),
-the function figures from the CI run named in the last column. The design is **not signed off**:
-the flow stops after placement, and `signoff run` has been made only
-for the function checks (lock, design, bench, coverage, mutants) and the
-early constraint checks. No SIGNOFF PASS exists yet.
+RTL freeze is declared at commit `4a6d189`; the RTL last changed in
+commit `02973b7`. The placement figures below come from commit `b12d5b2`
+(run place-07), the clock tree figures from run cts-07 on that database,
+the routing figures from run route-11 (commit `b44094b`), and the
+function figures from CI on commit `8655542`. The design is **not signed
+off**: detailed routing had not finished when these figures were taken,
+so no final database, GDS or whole `signoff run` exists. `signoff run`
+has been made for the function checks (lock, design, bench, coverage,
+mutants), the early constraint checks, the size check and the crossing
+check on the placed netlist. No SIGNOFF PASS exists yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, OCV 5% | 7.407 ns, placement within -0.37 ns | WNS -0.074 ns, TNS -0.64 ns after placement, ideal clocks | run place-07 |
+| Core clock, slow corner, OCV 5% | 7.407 ns, placement within -0.37 ns | WNS -0.074 ns, TNS -0.64 ns after placement, ideal clocks (place-07); -0.12 ns after the clock tree (cts-07); -0.94 ns estimated after global routing (route-11) | runs place-07, cts-07, route-11 |
 | Row pair rate, sustained workload | 600 cycles | 546 cycles (WINDOW_DEPTH 12) | bench `workload` |
 | Row pair rate, 400 invalid columns | 600 cycles | 580 cycles | bench `invalid` |
 | Row pair rate, depths 12 / 16 / 24 | 600 cycles | 546 / 544 / 542 | `tests/depth_sweep.sh` |
 | Points bit-exact against the model | all runs | 11 of 11 runs | bench |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff --only mutants` |
 | Line and branch coverage | 90% | 99.8% lines, 99.5% branches | `signoff --only coverage` |
-| Synthesized cells | about 31,000 planned, 62,000 ceiling | 58,120 with SRAMs and abc buffers | run place-03 |
-| Outline | 1.6:1, long edge south, 53% | die 2,159.04 x 1,349.46 um, 53.1% | run place-03 |
+| Synthesized cells | about 31,000 planned, 62,000 ceiling | 58,296 with SRAMs and abc buffers at RTL freeze; signoff's size check passes (58,288) | `tests/check_cells.sh`, `signoff --only size` |
+| Outline | 1.6:1, long edge south, 53% | frozen: die 2,165.280 x 1,353.240 um (2.930 mm2), core 2,145.120 x 1,330.560 um, 52.99% | RTL freeze |
 | Window flop to comparator | 250 um | 59.1 um | run place-07 |
-| Scan shift through eight chains | every chain | 8 of 8 pass (7 x 947-948 clk, 190 pclk) | `make scan-shift`, place-03 |
-| Hold, fast corner | 0 ns | -0.23 ns at 393 SRAM inputs only, ideal clocks | run place-03 |
+| Scan shift through eight chains | every chain | 8 of 8 pass on the placed netlist of run place-03; not run on a final netlist | `make scan-shift` |
+| Hold, fast corner | 0 ns | +0.05 ns after the clock tree (cts-07); -0.35 ns estimated after global routing, on a scan path (route-11) | runs cts-07, route-11 |
+| Clock skew, registers | 0.3 ns | 0.806 ns slow, 0.671 ns fast (own script) | run cts-07 |
+| SRAM clock lead | 0.8 ns planned | 0.778 ns slow, 0.395 ns fast | run cts-07 |
+| Global routing overflow | 0 | 0 | run route-11 |
 | Static IR drop | 3% | not measured yet | |
+| Router markers | 0 | 4 at iteration 25, still routing | run route-11 |
 | DRC, LVS, antenna | clean | not run yet | |
 
 ## Status
@@ -42,16 +51,25 @@ throughput at window depths 12, 16 and 24, and a placed database on the
 designed floorplan that meets the placement slack target and the window
 distance (run place-07).
 
+Closed as well: scan on every flop in eight chains, the clock trees
+with the SRAM clock pins at the planned lead, global routing without
+overflow, the crossing schemes (the crossing check passes on the placed
+netlist), the size check, RTL freeze with the frozen outline, and the
+flow stages as content-stamped make targets through GDS and sign-off
+(`make final`, `make views`, `make signoff`).
+
 Open (each is a row of `signoff/pending`):
 
-- clock tree, routing, GDS and every layout, deck and final-netlist
-  check are not built yet, so IR drop, DRC, LVS and antennas are
-  unmeasured and hold is known only with ideal clocks (393 SRAM input
-  pins short by up to 0.23 ns at the fast corner); the crossing schemes
-  are not listed;
+- detailed routing of run route-11 had 4 markers left and was still
+  iterating, so the final stage, fill, GDS, the hand-off views and the
+  whole `signoff run` in both modes and corners have not run; every
+  check that needs a final database stands open;
+- setup after global routing is estimated at -0.94 ns on the left row
+  writer's beat-maximum path, and hold at -0.35 ns on scan paths; the
+  repair on the routed database (`flow/eco.tcl`) is written but not run;
+- the register clock skew is 0.806 ns against the 0.3 ns target;
 - the synthesized size is about twice the planned 31,000 cells, which
-  the plan records as a corrected planned size;
-- RTL freeze is not declared.
+  the plan records as a corrected planned size.
 
 Mutants that survive the bench are listed in the run record
 `runs/function.rst`.
@@ -85,9 +103,14 @@ The test command, which CI runs, is
 It runs the model self-test, `signoff run --only lock,design,bench,coverage,mutants`,
 the depth sweep, the flow through placement, `signoff run --early` on the
 placed database, the floorplan and scan check, the cell count and the
-four-state simulation. `make place` builds the flow to placement;
-`make scan-shift` writes the placed netlist and shifts a random pattern
-through every chain. `build/` should be a link to a cache folder.
+four-state simulation. `make final` builds the flow from synthesis to
+GDS, each stage saved and rerun only when the content of its inputs
+changes; `make views` writes the hand-off views (GDS, LEF, Liberty for
+each corner, netlist, SPEF, SDC); `make signoff` runs the whole
+`signoff run` and then the project's own checks on the final database
+(floorplan and scan targets, window distance, clock latency and skew at
+each corner, scan shift, four-state simulation). `build/` should be a
+link to a cache folder.
 
 The block has one level, so the flat timing across a hierarchy that the
 requirements ask of a partitioned design does not apply.
