@@ -15,7 +15,7 @@ RTL freeze is declared at commit `4a6d189`; the RTL last changed in
 commit `02973b7`. The placement figures below come from commit `b12d5b2`
 (run place-07), the clock tree figures from run cts-07 on that database,
 the routing figures from run route-11 (commit `b44094b`), and the
-function figures from CI on commit `8655542`. The design is **not signed
+function figures from CI on commit `ba58ef8` (7 of 7 steps pass). The design is **not signed
 off**: detailed routing had not finished when these figures were taken,
 so no final database, GDS or whole `signoff run` exists. `signoff run`
 has been made for the function checks (lock, design, bench, coverage,
