@@ -40,7 +40,7 @@ check on the placed netlist. No SIGNOFF PASS exists yet.
 | SRAM clock lead | 0.8 ns planned | 0.778 ns slow, 0.395 ns fast | run cts-07 |
 | Global routing overflow | 0 | 0 | run route-11 |
 | Static IR drop | 3% | not measured yet | |
-| Router markers | 0 | 4 at iteration 25, still routing | run route-11 |
+| Router markers | 0 | 4 from iteration 25 to at least 43, still routing | run route-11 |
 | DRC, LVS, antenna | clean | not run yet | |
 
 ## Status
@@ -54,9 +54,10 @@ distance (run place-07).
 Closed as well: scan on every flop in eight chains, the clock trees
 with the SRAM clock pins at the planned lead, global routing without
 overflow, the crossing schemes (the crossing check passes on the placed
-netlist), the size check, RTL freeze with the frozen outline, and the
-flow stages as content-stamped make targets through GDS and sign-off
-(`make final`, `make views`, `make signoff`).
+netlist), the size check, and RTL freeze with the frozen outline. The
+stages after routing are written as content-stamped make targets
+(`make final`, `make views`, `make signoff`) but have not yet run to
+the end.
 
 Open (each is a row of `signoff/pending`):
 
