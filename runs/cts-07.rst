@@ -63,3 +63,18 @@ misses the 0.3 ns target at both: the earliest and latest registers are
 all in the lane interpolation stages, so the spread comes from the
 register tree itself, not from the clock gates. Setup repair worked with
 the real skew. The skew target stays open in ``signoff/pending``.
+
+Three more trials of the tree builder alone on the place-07 database
+(placement parasitics, slow corner, spread of the register clock
+arrivals on clk) show that the settings tried do not move the skew:
+
+========================================== ==========
+Settings                                   Spread
+========================================== ==========
+Trunk buffers every 200 um (the flow's)    0.796 ns
+Trunk buffers every 100 um                 0.768 ns
+Every 200 um, clusters 30 um across        0.835 ns
+========================================== ==========
+
+Finding the cause, for example by splitting the arrivals by leaf
+buffer and by clock gate, is left for the next run of the tree.
