@@ -76,5 +76,8 @@ Trunk buffers every 100 um                 0.768 ns
 Every 200 um, clusters 30 um across        0.835 ns
 ========================================== ==========
 
-Finding the cause, for example by splitting the arrivals by leaf
-buffer and by clock gate, is left for the next run of the tree.
+Split by clock source on the cts-07 database, the spread lies inside the
+ungated register tree (4,419 registers from 2.24 to 3.04 ns at the slow
+corner), while the registers of every one of the 26 clock gates arrive
+between 2.31 and 2.76 ns. The cause inside that tree (leaf loads, trunk
+wire lengths or legalization of the tree buffers) is not found yet.
