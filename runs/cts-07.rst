@@ -79,5 +79,10 @@ Every 200 um, clusters 30 um across        0.835 ns
 Split by clock source on the cts-07 database, the spread lies inside the
 ungated register tree (4,419 registers from 2.24 to 3.04 ns at the slow
 corner), while the registers of every one of the 26 clock gates arrive
-between 2.31 and 2.76 ns. The cause inside that tree (leaf loads, trunk
-wire lengths or legalization of the tree buffers) is not found yet.
+between 2.31 and 2.76 ns. Inside that tree, 47 leaf buffers sit 11
+buffers deep (2.24 to 2.70 ns) and 722 sit 12 deep (2.37 to 3.04 ns).
+The latest leaves all lie in channel N above the spine (x 746 to
+1,065 um, y 1,213 to 1,330 um), so the trunk that reaches channel N
+past the upper SRAM tier is the longest. A tree that balances channel N
+separately, or a delay on the earliest branches, is the next thing to
+try.
