@@ -68,7 +68,8 @@ Setup WNS, slow, after repair       -0.94 ns (estimate), TNS -14.41 ns
 Hold WNS, fast                      -0.35 ns (estimate)
 Detailed routing markers            35,725 after the first pass; 505,
                                     151, 56, 9, 6 and 4 at iterations
-                                    4, 5, 9, 16, 20 and 25
+                                    4, 5, 9, 16, 20 and 25, still 4 at
+                                    iteration 45
 =================================== ===============================
 
 The worst setup path after repair is the left row writer's beat maximum
@@ -79,8 +80,12 @@ register, with no cell between them.
 
 The remaining detailed-routing markers are Metal2 spacing and shorts
 between clock nets with the double-spacing rule and signal nets in the
-window and lane cluster. Each late iteration takes about two minutes,
-and the router allows 64.
+window and lane cluster. The late iterations took two minutes each at
+first and more than eight from the 46th on, of 64 allowed, so the run
+could not end within this session and was stopped with it. Building the
+tree without the clock non-default rule in that dense cluster, or ending
+the router earlier and clearing the last markers by a reroute of the
+nets involved, is the next step.
 
 4 Not checked
 =============

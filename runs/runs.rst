@@ -37,7 +37,8 @@ route-11 b44094b 12    drt   -0.94 (4) -14.41   -0.35 (4) 0        4 (5)   not r
 
 (4) Estimate after global routing.
 
-(5) Router markers at its 25th iteration, with the run still going.
+(5) Router markers from its 25th to its 45th iteration; the run did not
+end within the session.
 
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06 moved the row maximum and the FIFO gate enable off the worst

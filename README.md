@@ -40,7 +40,7 @@ check on the placed netlist. No SIGNOFF PASS exists yet.
 | SRAM clock lead | 0.8 ns planned | 0.778 ns slow, 0.395 ns fast | run cts-07 |
 | Global routing overflow | 0 | 0 | run route-11 |
 | Static IR drop | 3% | not measured yet | |
-| Router markers | 0 | 4 from iteration 25 to at least 43, still routing | run route-11 |
+| Router markers | 0 | 4 from iteration 25 to 45; the run did not end | run route-11 |
 | DRC, LVS, antenna | clean | not run yet | |
 
 ## Status
@@ -61,8 +61,9 @@ the end.
 
 Open (each is a row of `signoff/pending`):
 
-- detailed routing of run route-11 had 4 markers left and was still
-  iterating, so the final stage, fill, GDS, the hand-off views and the
+- detailed routing of run route-11 kept 4 markers from its 25th to its
+  45th iteration, beside double-spaced clock nets in the window cluster,
+  and did not end within the session, so the final stage, fill, GDS, the hand-off views and the
   whole `signoff run` in both modes and corners have not run; every
   check that needs a final database stands open;
 - setup after global routing is estimated at -0.94 ns on the left row
