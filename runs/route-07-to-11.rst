@@ -82,7 +82,9 @@ The remaining detailed-routing markers are Metal2 spacing and shorts
 between clock nets with the double-spacing rule and signal nets in the
 window and lane cluster. The late iterations took two minutes each at
 first and more than eight from the 46th on, of 64 allowed, so the run
-could not end within this session and was stopped with it. Building the
+could not end within this session and was stopped with it. Both clock
+nets named in the markers carry a non-default rule from the tree
+builder, as do 114 clock nets in all. Building the
 tree without the clock non-default rule in that dense cluster, or ending
 the router earlier and clearing the last markers by a reroute of the
 nets involved, is the next step.
