@@ -54,7 +54,12 @@ SRAM read flag stuck at 1 on the capture clock gate     the macro output holds b
                                                         extra loads carry the same value
 slot prefix term of lane 0 stuck at 1                   not analysed further; a test is still owed
 lane 3 target register never reset                      the register is written before it is read
-row writer head stuck in the row-end term               not analysed further; a test is still owed
+row writer head stuck in the row-end term               believed equivalent, not proved: the term
+                                                        matters only for a write to word 255 without
+                                                        padding, and that write always carries the
+                                                        row's last beat (beat 512, or an earlier
+                                                        tlast), whose last flag is set; no test is
+                                                        written
 row number bit 12 stuck at 0                            needs 4,096 row pairs in one frame
 fetch end flag stuck in the lane's exhausted term       not analysed further; a test is still owed
 ======================================================= =============================================
