@@ -282,6 +282,13 @@ def invalid():
     blank(left, 511, 544)
     blank(right, 200, 232)
     case.pair(sprinkle(left, generator, 0.004, run=2), sprinkle(right, generator, 0.004, run=2))
+
+    # lane 0 alone over most of the right row
+    left, right = plate(40.0, noise=0.5)
+    for column in range(64, 960):
+        if column % 4:
+            right[column] = INVALID
+    case.pair(left, right)
     return case
 
 
@@ -318,6 +325,19 @@ def disparity():
     case.frame(setting(0xF00000, 32, 100, 300))
     for _ in range(3):
         case.pair(*scene(generator, flat(300.0), fringe(1000.0, 48.0), noise=0.5))
+
+    # Pass 1 ends at group 205, whose one target lies above every left phase
+    # after the head but below the row maximum, placed before DISP_MIN. Group
+    # 206 crosses in the last left word and must still give no match.
+    left, right = scene(generator, flat(150), fringe(1000.0, 48.0))
+    left[40] = 0xFF00
+    top = left[COLUMNS - 1]
+    right[820] = top
+    blank(right, 821, 824)
+    right[824] = (left[COLUMNS - 2] + top) // 2
+    for column in range(825, 828):
+        right[column] = top + 1500 + 100 * (column - 825)
+    case.pair(left, right)
     return case
 
 
