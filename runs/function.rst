@@ -9,22 +9,24 @@ Function checks of the RTL
 1 Runs
 ======
 
-``signoff run signoff/howlite.toml --only lock,design,bench,coverage,mutants``
-was made by CI's script (``make ci``) in a fresh clone of commit
-baeeeec, whose RTL is that of commit 1a88b40. All eleven bench runs
-pass bit-exact.
+``signoff run signoff/howlite.toml --only bench,coverage,mutants -j 4`` was
+made on the work tree of commit 2d7262e, whose RTL is that of commit
+02973b7. All eleven bench runs pass bit-exact. The earlier figures come
+from CI's script (``make ci``) in a fresh clone of commit baeeeec.
 
-================= ==================== =====================
-Figure            Limit                Result
-================= ==================== =====================
-bench_row_cycles  600                  546
-invalid region    600 (bench check)    580
-flat plate d 300  600 (bench check)    585
-Lines covered     90%                  99.8%
-Branches covered  90%                  99.5%
-Mutants, all      26 of 30             26 of 30
-Mutants, control  14 of 20             17 of 20
-================= ==================== =====================
+================= ============ ============ ============
+Figure            Limit        baeeeec      2d7262e
+================= ============ ============ ============
+bench_row_cycles  600          546          546
+invalid region    600 (bench)  580          580
+flat plate d 300  600 (bench)  585          585
+Lines covered     90%          99.8%        100%
+Branches covered  90%          99.5%        99.7%
+Mutants, all      26 of 30     26 of 30     27 of 30
+Mutants, control  14 of 20     17 of 20     18 of 20
+================= ============ ============ ============
+
+The one branch not reached is in ``howlite_reset_sync.sv`` (line 26).
 
 2 Mutant history
 ================
@@ -37,6 +39,17 @@ changed and a survivor in the row writer's block map (a constant bit of
 the invalid code) changed only the cycle count. The workload, the
 invalid region and the flat plate at the largest disparity are now held
 to 600 cycles a row pair, which catches it.
+
+Two survivors were answered at commit 2d7262e. The slot-prefix term of
+lane 0 stuck at 1 marks slot 0 as past the furthest stop, which matters
+only when lane 0 alone decides that stop over several groups. A plate on
+which every right column from 64 to 959 that is not a multiple of 4 is
+invalid does that, and the ring then loses its order (12 points wrong in
+the invalid run, row pair 14). The search-more term stuck at 1 in the
+exhausted flag keeps ``exhausted`` low for every lane. A lane can only
+run out of row in pass 1 when the row maximum lies before DISP_MIN and a
+target lies above every later phase, so the disparity case gains such a
+row. The mutant then hangs the run at point beat 5,632.
 
 3 Survivors
 ===========
@@ -52,7 +65,6 @@ row count synchronizer output never reset               visible only in the firs
                                                         ROW_COUNT lag, so no test can demand 0 there
 SRAM read flag stuck at 1 on the capture clock gate     the macro output holds between reads, so the
                                                         extra loads carry the same value
-slot prefix term of lane 0 stuck at 1                   not analysed further; a test is still owed
 lane 3 target register never reset                      the register is written before it is read
 row writer head stuck in the row-end term               believed equivalent, not proved: the term
                                                         matters only for a write to word 255 without
@@ -61,5 +73,4 @@ row writer head stuck in the row-end term               believed equivalent, not
                                                         tlast), whose last flag is set; no test is
                                                         written
 row number bit 12 stuck at 0                            needs 4,096 row pairs in one frame
-fetch end flag stuck in the lane's exhausted term       not analysed further; a test is still owed
 ======================================================= =============================================
