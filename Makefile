@@ -2,6 +2,7 @@
 # Makefile  Howlite-PME implementation flow
 # ============================================================================
 
+SHELL     := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 BUILD     ?= build/flow
 RTL       ?= $(sort $(wildcard rtl/*.sv))
@@ -9,6 +10,7 @@ NUM_CORES  = 8
 
 WORK    := $(abspath $(BUILD))
 RESULTS := $(WORK)/results/ihp-sg13g2/howlite/base
+REPORTS := $(WORK)/reports/ihp-sg13g2/howlite/base
 STAMPS  := $(WORK)/stamps
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -17,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          NUM_CORES=$(NUM_CORES) \
          VERILOG_FILES="$(abspath $(RTL))"
 
-.PHONY: all synth floorplan global-place place cts route final views signoff own-checks \
+.PHONY: all synth floorplan global-place place cts route eco final views signoff own-checks \
         checks image scan-shift ci clean-flow FORCE
 all: final
 
@@ -39,7 +41,8 @@ INPUTS_cts       = $(WORK)/place.odb flow/config.mk flow/cts.mk \
                    flow/cts_sram_clock.tcl flow/cts.tcl
 INPUTS_route     = $(WORK)/cts.odb flow/config.mk flow/route.mk \
                    flow/global_route.tcl flow/detail_route.tcl
-INPUTS_final     = $(WORK)/route.odb flow/config.mk
+INPUTS_eco       = $(WORK)/route.odb constraints/func.sdc flow/eco.tcl
+INPUTS_final     = $(WORK)/eco.odb flow/config.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -56,7 +59,8 @@ $(STAMPS)/floorplan.sha256: $(WORK)/synth.odb
 $(STAMPS)/place.sha256:     $(WORK)/floorplan.odb
 $(STAMPS)/cts.sha256:       $(WORK)/place.odb
 $(STAMPS)/route.sha256:     $(WORK)/cts.odb
-$(STAMPS)/final.sha256:     $(WORK)/route.odb
+$(STAMPS)/eco.sha256:       $(WORK)/route.odb
+$(STAMPS)/final.sha256:     $(WORK)/eco.odb
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -94,8 +98,19 @@ $(WORK)/route.odb: $(STAMPS)/route.sha256
 	$(ORFS) do-route
 	cp $(RESULTS)/5_route.odb $@
 
+# Repair on the routed, extracted database, with the router's last markers
+eco: $(WORK)/eco.odb
+$(WORK)/eco.odb: $(STAMPS)/eco.sha256
+	ODB=$(WORK)/route.odb SDC=constraints/func.sdc OUTPUT=$@.tmp \
+	  REPORTS_DIR=$(WORK)/reports/eco DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
+	  openroad -threads $(NUM_CORES) -no_init -exit flow/eco.tcl 2>&1 | tee $(WORK)/eco.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	mv $@.tmp $@
+
+# The finishing steps start from the repaired database
 final: $(WORK)/final.odb
 $(WORK)/final.odb: $(STAMPS)/final.sha256
+	cp $(WORK)/eco.odb $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 	cp $(RESULTS)/6_final.gds $(WORK)/final.gds
 	cp $(RESULTS)/6_final.v $(WORK)/final.v

@@ -1,11 +1,33 @@
 # ============================================================================
-# eco.tcl  Hold and setup repair on the routed database
+# eco.tcl  Repair on the routed database
 # ============================================================================
 
-# One round on extracted parasitics: fillers out, repair, legalize the new
-# cells, reroute the touched nets, fillers back.
+# One round on extracted parasitics: fillers out, antenna diodes, slew, hold
+# and setup repair, the new and resized cells legalized with every other
+# cell locked, the touched nets and the nets of the router's last markers
+# rerouted, antennas checked again, fillers back.
+#
+# Environment:
+#   ODB          routed database
+#   SDC          functional constraints
+#   OUTPUT       database written after the round
+#   REPORTS_DIR  folder for the round's reports
+#   DRC_REPORT   optional: the router's marker report; the nets it names are
+#                rerouted as well
+#   SPEF_SLOW, SPEF_FAST
+#                optional: parasitics per corner (sign-off's); without them
+#                the database is extracted here
+
+foreach name {ODB SDC OUTPUT REPORTS_DIR} {
+  if {![info exists ::env($name)]} {
+    puts "ERROR: $name is not set"
+    exit 1
+  }
+}
+file mkdir $::env(REPORTS_DIR)
 
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 define_corners slow fast
 foreach library [list $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                       $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib] {
@@ -16,6 +38,7 @@ foreach library [list $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
   read_liberty -corner fast $library
 }
 read_db $::env(ODB)
+set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -23,51 +46,173 @@ read_sdc $::env(SDC)
 # scan_en stays free, so the shift paths get hold repair as well
 unset_case_analysis [get_ports scan_en]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-
-# ----------------------------------------------------------------------------
-# Parasitics and repair
-# ----------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
-puts "Before the repair"
-report_worst_slack -max
-report_worst_slack -min
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
 
-set before [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+proc read_parasitics {tag} {
+  if {[info exists ::env(SPEF_SLOW)] && [info exists ::env(SPEF_FAST)] && $tag eq "before"} {
+    read_spef -corner slow $::env(SPEF_SLOW)
+    read_spef -corner fast $::env(SPEF_FAST)
+    return
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  set spef $::env(REPORTS_DIR)/eco_$tag.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+}
+
+proc report_round {tag} {
+  set report $::env(REPORTS_DIR)/eco_$tag.rpt
+  report_checks -path_delay max -group_path_count 5 -scenes slow -digits 3 \
+    -fields {slew cap fanout} > $report
+  report_checks -path_delay min -group_path_count 5 -scenes fast -digits 3 >> $report
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "ECO %s: %s setup WNS %s ns, hold WNS %s ns" $tag $corner \
+      [sta::format_time [sta::worst_slack_scene $scene max] 3] \
+      [sta::format_time [sta::worst_slack_scene $scene min] 3]]
+  }
+  report_tns -max
+  report_tns -min
+  set electrical $::env(REPORTS_DIR)/eco_${tag}_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $electrical
+  set stream [open $electrical]
+  set violators [regexp -all {VIOLATED} [read $stream]]
+  close $stream
+  puts "ECO $tag: $violators slew and capacitance violators"
+}
+
+read_parasitics before
+report_round before
+
+# ----------------------------------------------------------------------------
+# Nets and cells before the round
+# ----------------------------------------------------------------------------
+
+# A net's pins and a cell's master and origin, to find what the round changed
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+set net_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set net_before [$net getName] [net_signature $net]
 }
 
 remove_fillers
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -verbose
-repair_timing -setup -skip_buffer_removal -verbose
+
+set cell_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cell_before [$inst getName] \
+    [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getPlacementStatus]]
+}
 
 # ----------------------------------------------------------------------------
-# Legalization and routing of the touched nets
+# Repair
 # ----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
-set touched [dict create]
+global_route -start_incremental
+
+# The router leaves antenna violations that only diodes mend, so they go in
+# with the fillers out.
+repair_antennas
+repair_design -verbose
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -verbose
+
+# Only new and resized cells move: every other cell is locked while the
+# placer legalizes, and restored after.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+  if {![dict exists $cell_before $name]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  lassign [dict get $cell_before $name] master origin status
+  if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Nets to reroute
+# ----------------------------------------------------------------------------
+
+set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_signature $net]} {
+    dict set touched $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cell_before $name]} {
+    continue
+  }
+  if {[lindex [dict get $cell_before $name] 1] ne [$inst getOrigin]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
     }
   }
 }
-puts "ECO nets to reroute: [dict size $touched]"
+set changed [dict size $touched]
 
-global_route -start_incremental
-detailed_placement
+# The router's last markers name their nets as "net:NAME", escaped as the
+# database holds them
+set marked 0
+if {[info exists ::env(DRC_REPORT)]} {
+  if {![file exists $::env(DRC_REPORT)]} {
+    puts "ERROR: marker report $::env(DRC_REPORT) does not exist"
+    exit 1
+  }
+  set stream [open $::env(DRC_REPORT)]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach word [regexp -all -inline {net:\S+} $line] {
+      set name [string range $word 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        puts "ERROR: marker net $name not found"
+        exit 1
+      }
+      if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched $name]} {
+        dict set touched $name $net
+        incr marked
+      }
+    }
+  }
+  close $stream
+}
+puts "ECO nets to reroute: $changed changed or moved, $marked from router markers"
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -75,12 +220,19 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas after the reroute
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
+check_placement -verbose
 
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-puts "After the repair"
-report_worst_slack -max
-report_worst_slack -min
+read_parasitics after
+report_round after
 write_db $::env(OUTPUT)

@@ -11,6 +11,19 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
+# The tree builder gives its clock nets a double-spacing rule. In the dense
+# window cluster, run route-11 kept four Metal2 spacing and short markers
+# beside such nets from its 25th to its 45th detailed-routing iteration and
+# did not end. The clock nets are routed at the default rule instead.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Non-default rule taken off $ndr_nets clock nets"
+
 # Only setup is repaired at this stage. In runs route-08 and route-09 the
 # incremental route after hold repair stopped with DRT-9419 on a resized
 # gate that the router's pin access no longer knew, with and without buffer

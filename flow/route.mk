@@ -6,3 +6,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(HOWLITE_FLOW)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(HOWLITE_FLOW)/detail_route.tcl
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Detailed routing stops after 30 iterations; markers left then are rerouted
+# by the ECO stage and counted by sign-off's DRC.
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# Antenna repair after detailed routing needs room for its diodes, which the
+# fillers placed ahead of the router take (DPL-0036 in run route-12). It is
+# made in the ECO stage instead, with the fillers removed.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
