@@ -86,3 +86,36 @@ The latest leaves all lie in channel N above the spine (x 746 to
 past the upper SRAM tier is the longest. A tree that balances channel N
 separately, or a delay on the earliest branches, is the next thing to
 try.
+
+4 Second attempt on the skew
+============================
+
+The trunk that reaches channel N passes the upper SRAM tier, so a tree
+built around the macro obstructions was the second attempt. The tree
+builder alone was run on the place-07 database at commit 9bf24e6 with
+the flow's settings, with ``-obstruction_aware`` added, and with
+``-balance_levels`` added (placement parasitics, slow corner, SRAM clock
+pins off the tree). All three gave the same tree:
+
+========================================== ========= ========= =========
+Settings                                   Minimum   Maximum   Spread
+========================================== ========= ========= =========
+The flow's                                 2.229 ns  3.025 ns  0.796 ns
+With ``-obstruction_aware``                2.229 ns  3.025 ns  0.796 ns
+With ``-balance_levels``                   2.229 ns  3.025 ns  0.796 ns
+========================================== ========= ========= =========
+
+The arrivals of the 6,741 clk registers of that tree, in 0.1 ns bins,
+show that the spread comes from a short tail:
+
+=========== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Bin (ns)    2.2   2.3   2.4   2.5   2.6   2.7   2.8   2.9   3.0
+Registers   34    1307  3270  1798  293   11    2     17    9
+=========== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+The 29 registers after 2.75 ns hang on nine register leaf nets and on
+one leaf of the depth-control metadata gate (``g_meta[1]``, five buffers
+below its gate). The bulk still spans 0.4 ns. Speeding up those ten
+leaves and delaying the earliest leaf nets by buffers inserted after the
+tree (``insert_buffer -load_pins``) is the third attempt. It needs a new
+clock tree and routing, and has not been made.
