@@ -41,7 +41,7 @@ INPUTS_cts       = $(WORK)/place.odb flow/config.mk flow/cts.mk \
                    flow/cts_sram_clock.tcl flow/cts.tcl
 INPUTS_route     = $(WORK)/cts.odb flow/config.mk flow/route.mk \
                    flow/global_route.tcl flow/detail_route.tcl
-INPUTS_eco       = $(WORK)/route.odb constraints/func.sdc flow/eco.tcl
+INPUTS_eco       = $(WORK)/route.odb constraints/func.sdc flow/extract.tcl flow/eco.tcl
 INPUTS_final     = $(WORK)/eco.odb flow/config.mk
 
 # ----------------------------------------------------------------------------
@@ -101,8 +101,13 @@ $(WORK)/route.odb: $(STAMPS)/route.sha256
 # Repair on the routed, extracted database, with the router's last markers
 eco: $(WORK)/eco.odb
 $(WORK)/eco.odb: $(STAMPS)/eco.sha256
-	ODB=$(WORK)/route.odb SDC=constraints/func.sdc OUTPUT=$@.tmp \
-	  REPORTS_DIR=$(WORK)/reports/eco DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
+	mkdir -p $(WORK)/reports/eco
+	ODB=$(WORK)/route.odb SPEF_SLOW=$(WORK)/reports/eco/route_slow.spef \
+	  SPEF_FAST=$(WORK)/reports/eco/route_fast.spef \
+	  openroad -no_init -exit flow/extract.tcl > $(WORK)/extract.log 2>&1
+	ODB=$(WORK)/route.odb SDC=constraints/func.sdc SPEF_SLOW=$(WORK)/reports/eco/route_slow.spef \
+	  SPEF_FAST=$(WORK)/reports/eco/route_fast.spef \
+	  OUTPUT=$@.tmp REPORTS_DIR=$(WORK)/reports/eco DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
 	  openroad -threads $(NUM_CORES) -no_init -exit flow/eco.tcl 2>&1 | tee $(WORK)/eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@

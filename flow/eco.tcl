@@ -12,19 +12,20 @@
 #   SDC          functional constraints
 #   OUTPUT       database written after the round
 #   REPORTS_DIR  folder for the round's reports
+#   SPEF_SLOW, SPEF_FAST
+#                parasitics of the routed database per corner
+#                (flow/extract.tcl)
 #   DRC_REPORT   optional: the router's marker report; the nets it names are
 #                rerouted as well
-#   SPEF_SLOW, SPEF_FAST
-#                optional: parasitics per corner (sign-off's); without them
-#                the database is extracted here
 
-foreach name {ODB SDC OUTPUT REPORTS_DIR} {
+foreach name {ODB SDC SPEF_SLOW SPEF_FAST OUTPUT REPORTS_DIR} {
   if {![info exists ::env($name)]} {
     puts "ERROR: $name is not set"
     exit 1
   }
 }
 file mkdir $::env(REPORTS_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
 
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -50,22 +51,8 @@ source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
-# Parasitics
+# Figures
 # ----------------------------------------------------------------------------
-
-proc read_parasitics {tag} {
-  if {[info exists ::env(SPEF_SLOW)] && [info exists ::env(SPEF_FAST)] && $tag eq "before"} {
-    read_spef -corner slow $::env(SPEF_SLOW)
-    read_spef -corner fast $::env(SPEF_FAST)
-    return
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  set spef $::env(REPORTS_DIR)/eco_$tag.spef
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
-}
 
 proc report_round {tag} {
   set report $::env(REPORTS_DIR)/eco_$tag.rpt
@@ -88,7 +75,8 @@ proc report_round {tag} {
   puts "ECO $tag: $violators slew and capacitance violators"
 }
 
-read_parasitics before
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
 report_round before
 
 # ----------------------------------------------------------------------------
@@ -126,6 +114,49 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# The tree builder left a few clock nets over the fanout limit of 8, which
+# repair_design does not touch. Their loads are split by position behind new
+# buffers.
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 1 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set buffer [odb::dbInst_create $block $clock_buffer eco_clock_split_$split]
+    set output [odb::dbNet_create $block eco_clock_split_net_$split]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $output
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+}
+puts "ECO clock fanout buffers: $split"
+
 # The router leaves antenna violations that only diodes mend, so they go in
 # with the fillers out.
 repair_antennas
@@ -147,9 +178,15 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+set legal [expr {![catch {detailed_placement} message]}]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+
+# Where a new cell finds no room among locked neighbours, every cell may move
+if {!$legal} {
+  puts "ECO: legalization with locked cells failed ($message), retried with every cell free"
+  detailed_placement
 }
 check_placement -verbose
 
@@ -172,7 +209,8 @@ foreach inst [$block getInsts] {
   if {![dict exists $cell_before $name]} {
     continue
   }
-  if {[lindex [dict get $cell_before $name] 1] ne [$inst getOrigin]} {
+  lassign [dict get $cell_before $name] master origin
+  if {$master ne [[$inst getMaster] getName] || $origin ne [$inst getOrigin]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -233,6 +271,14 @@ filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 check_placement -verbose
 
-read_parasitics after
-report_round after
 write_db $::env(OUTPUT)
+
+# Figures after the round, extracted in a session of its own
+set spef_slow $::env(REPORTS_DIR)/eco_after_slow.spef
+set spef_fast $::env(REPORTS_DIR)/eco_after_fast.spef
+exec env ODB=$::env(OUTPUT) SPEF_SLOW=$spef_slow SPEF_FAST=$spef_fast \
+  openroad -no_init -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
+read_spef -corner slow $spef_slow
+read_spef -corner fast $spef_fast
+report_round after
+file delete $spef_slow $spef_fast

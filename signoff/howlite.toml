@@ -12,7 +12,7 @@ layout = "final"
 [files]
 synth = "build/flow/synth.v"
 odb   = "build/flow/$layout.odb"
-gds   = "build/flow/final.gds"
+gds   = "build/flow/$layout.gds"
 
 # Modes
 [[mode]]
