@@ -79,6 +79,33 @@ driver    = "sg13g2_buf_4"
 load_ff   = 10
 
 # ----------------------------------------------------------------------------
+# Constant outputs and unread inputs of the interface
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_point_tdata[0]", "m_point_tdata[10]", "m_point_tdata[11]", "m_point_tdata[12]",
+          "m_point_tdata[13]", "m_point_tdata[14]", "m_point_tdata[15]", "m_point_tdata[48]",
+          "m_point_tdata[58]", "m_point_tdata[59]", "m_point_tdata[60]", "m_point_tdata[61]",
+          "m_point_tdata[62]", "m_point_tdata[63]"]
+reason = "column fields of a point beat: column 2k is even, column 2k+1 is odd, and both are below 1,024"
+
+[[allow]]
+what   = "constant_output"
+names  = ["prdata[26]", "prdata[28]", "prdata[29]", "prdata[31]"]
+reason = "these bits are 0 in every register of the map, the ID value included"
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "the register map is word-addressed and ignores paddr[1:0]"
+
+[[allow]]
+what   = "unread_input"
+names  = ["pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no writable field lies above bit 25"
+
+# ----------------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 
