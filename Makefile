@@ -157,11 +157,12 @@ own-checks: $(WORK)/final.odb
 	ODB=$(WORK)/final.odb FLOORPLAN_REPORT=$(WORK)/reports/ihp-sg13g2/howlite/base/floorplan_size.rpt \
 	  openroad -no_init -exit flow/check_floorplan.tcl
 	ODB=$(WORK)/final.odb openroad -no_init -exit flow/window_distance.tcl
-	for corner in slow fast; do \
-	  CORNER=$$corner ODB=$(WORK)/final.odb SDC=constraints/func.sdc \
-	    SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
-	    openroad -no_init -exit flow/clock_report.tcl || exit 1; \
-	done
+	CORNER=slow ODB=$(WORK)/final.odb SDC=constraints/func.sdc \
+	  SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  openroad -no_init -exit flow/clock_report.tcl
+	CORNER=fast ODB=$(WORK)/final.odb SDC=constraints/func.sdc \
+	  SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
+	  openroad -no_init -exit flow/clock_report.tcl
 	bash tests/scan_shift.sh $(WORK)/final.v $(WORK)/logs/ihp-sg13g2/howlite/base/3_3_place_gp.log
 	bash tests/four_state.sh $(WORK)/final.v
 

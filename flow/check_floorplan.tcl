@@ -429,7 +429,7 @@ proc is_flop {inst} {
 }
 
 proc is_repeater {inst} {
-  return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+  return [regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} [[$inst getMaster] getName]]
 }
 
 # Input pins reached from a net through repeaters
