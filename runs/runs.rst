@@ -27,6 +27,8 @@ route-08 04770f6 12    grt   stopped   stopped  stopped   0        not run not r
 route-09 1078dc4 12    grt   stopped   stopped  stopped   0        not run not read
 route-10 ab6e995 12    grt   -2.94 (4) -424.7   not read  0        not run not read
 route-11 b44094b 12    drt   -0.94 (4) -14.41   -0.35 (4) 0        4 (5)   not read
+route-12 9bf24e6 12    drt   +0.001(4) 0.0 (4)  not read  0        0       not read
+sign-12  ac6a49f 12    final -2.430    -575.8   -0.192(6) 0        0 (7)   not read
 ======== ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -40,6 +42,11 @@ route-11 b44094b 12    drt   -0.94 (4) -14.41   -0.35 (4) 0        4 (5)   not r
 (5) Router markers from its 25th to its 45th iteration; the run did not
 end within the session.
 
+(6) Fast corner, sign-off's extraction; the run is signoff-12 on the
+routed database of route-12 before the ECO round.
+
+(7) Sign-off's router check and the kit's DRC deck.
+
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06 moved the row maximum and the FIFO gate enable off the worst
 paths, and run place-07 is the first to meet both the placement slack
@@ -49,6 +56,8 @@ against 250 um).
 Records: ``place-01-first.rst``, ``place-03-depth12.rst`` (which also
 covers place-02), ``place-04-window-clusters.rst``,
 ``place-05-row-writer.rst`` (place-05 and place-06),
-``place-07-clusters.rst``, ``cts-07.rst``, ``route-07-to-11.rst`` and
-``function.rst`` for the function checks.
-The layout picture ``place.png`` is that of run place-07.
+``place-07-clusters.rst``, ``cts-07.rst``, ``route-07-to-11.rst``,
+``route-12.rst`` (route-12, the ECO round and signoff-12) and
+``function.rst`` for the function checks. The layout picture
+``place.png`` is that of run place-07, and ``route.png`` that of the
+routed and filled database of run route-12.

@@ -9,67 +9,78 @@ depth point (Z = fB/d) for every left pixel on a 96-bit AXI4-Stream
 output. It holds eight 256x64 SRAMs and one search window of
 standard-cell flops.
 
-![Placed layout, run place-07](runs/place.png)
+![Routed layout, run route-12](runs/route.png)
 
 RTL freeze is declared at commit `4a6d189`; the RTL last changed in
-commit `02973b7`. The placement figures below come from commit `b12d5b2`
-(run place-07), the clock tree figures from run cts-07 on that database,
-the routing figures from run route-11 (commit `b44094b`), and the
-function figures from CI on commit `ba58ef8` (7 of 7 steps pass). The design is **not signed
-off**: detailed routing had not finished when these figures were taken,
-so no final database, GDS or whole `signoff run` exists. `signoff run`
-has been made for the function checks (lock, design, bench, coverage,
-mutants), the early constraint checks, the size check and the crossing
-check on the placed netlist. No SIGNOFF PASS exists yet.
+commit `02973b7`. The frozen outline is a die of 2,165.280 x 1,353.240 um
+(2.930 mm2) with a core of 2,145.120 x 1,330.560 um. The routed figures
+below come from run route-12 (flow of commit `9bf24e6`, the routed
+database streamed at commit `ac6a49f`) and from the whole `signoff run`
+on it (run signoff-12, both modes, slow, typical and fast corners). The
+function figures come from commit `2d7262e` and from CI on commit
+`79b64e3` (7 of 7 steps pass). The design is **not signed off**: the
+whole run ends SIGNOFF OPEN at best, with setup, hold, slew, antenna and
+clock-slew misses listed in `signoff/pending`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, OCV 5% | 7.407 ns, placement within -0.37 ns | WNS -0.074 ns, TNS -0.64 ns after placement, ideal clocks (place-07); -0.12 ns after the clock tree (cts-07); -0.94 ns estimated after global routing (route-11) | runs place-07, cts-07, route-11 |
+| Core clock, slow corner, OCV 5% | 7.407 ns | WNS -2.430 ns, 874 endpoints, TNS -575.8 ns (routed, before the ECO) | run signoff-12 |
+| Hold, all corners, both modes | 0 ns | -0.192 ns fast (112 endpoints), -0.123 ns typical, -0.049 ns slow | run signoff-12 |
+| Placement slack | -0.37 ns | -0.074 ns | run place-07 |
 | Row pair rate, sustained workload | 600 cycles | 546 cycles (WINDOW_DEPTH 12) | bench `workload` |
 | Row pair rate, 400 invalid columns | 600 cycles | 580 cycles | bench `invalid` |
 | Row pair rate, depths 12 / 16 / 24 | 600 cycles | 546 / 544 / 542 | `tests/depth_sweep.sh` |
-| Points bit-exact against the model | all runs | 11 of 11 runs | bench |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff --only mutants` |
-| Line and branch coverage | 90% | 99.8% lines, 99.5% branches | `signoff --only coverage` |
-| Synthesized cells | about 31,000 planned, 62,000 ceiling | 58,296 with SRAMs and abc buffers at RTL freeze; signoff's size check passes (58,288) | `tests/check_cells.sh`, `signoff --only size` |
-| Outline | 1.6:1, long edge south, 53% | frozen: die 2,165.280 x 1,353.240 um (2.930 mm2), core 2,145.120 x 1,330.560 um, 52.99% | RTL freeze |
-| Window flop to comparator | 250 um | 59.1 um | run place-07 |
-| Scan shift through eight chains | every chain | 8 of 8 pass on the placed netlist of run place-03; not run on a final netlist | `make scan-shift` |
-| Hold, fast corner | 0 ns | +0.05 ns after the clock tree (cts-07); -0.35 ns estimated after global routing, on a scan path (route-11) | runs cts-07, route-11 |
-| Clock skew, registers | 0.3 ns | 0.806 ns slow, 0.671 ns fast (own script) | run cts-07 |
-| SRAM clock lead | 0.8 ns planned | 0.778 ns slow, 0.395 ns fast | run cts-07 |
-| Global routing overflow | 0 | 0 | run route-11 |
-| Static IR drop | 3% | not measured yet | |
-| Router markers | 0 | 4 from iteration 25 to 45; the run did not end | run route-11 |
-| DRC, LVS, antenna | clean | not run yet | |
+| Points bit-exact against the model | all runs | 11 of 11 runs, RTL and final netlist | bench, run signoff-12 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only mutants`, commit `2d7262e` |
+| Line and branch coverage | 90% | 100% lines, 99.7% branches | `signoff --only coverage`, commit `2d7262e` |
+| Synthesized cells | about 31,000 planned, 62,000 ceiling | 58,296 with SRAMs and abc buffers; signoff's size check passes | `tests/check_cells.sh`, run signoff-12 |
+| Window flop to comparator | 250 um | 59.1 um placed; 176.2 um routed | runs place-07, signoff-12 (`flow/window_distance.tcl`) |
+| Scan shift through eight chains | every chain | 8 of 8 chains, 6,931 flops, on the routed netlist | `tests/scan_shift.sh`, run signoff-12 layout |
+| Four-state simulation | no unknown control output after reset | passes on the routed netlist | `tests/four_state.sh`, run signoff-12 layout |
+| Floorplan and scan targets | plan | all pass on the routed database | `flow/check_floorplan.tcl`, run signoff-12 layout |
+| Global routing overflow | 0 | 0 | run route-12 |
+| Router markers | 0 | 0 at the 16th iteration; sign-off's router check passes | runs route-12, signoff-12 |
+| Antenna | clean | 46 nets (ratio up to 406) | run signoff-12 |
+| Slew, load, fanout | Liberty and SDC limits | 1,395 pins over 1.0 ns, 24 SRAM outputs over 64 fF, 6 clock roots over 8 | run signoff-12 |
+| Clock slew | 150 ps | 86 of 6,931 clock pins over, to 499 ps (typical) | run signoff-12 |
+| Static IR drop | 3% | 0.20% VDD, 0.14% VSS | run signoff-12 |
+| LVS | clean | passes (SRAMs as black boxes) | run signoff-12 |
+| DRC | clean | passes (the kit's main and extra rules; density not checked) | run signoff-12 |
+| Power, sustained workload | | 107.78 mW | run signoff-12 |
+| Crossings, equivalence | pass | pass | run signoff-12 |
+| Clock skew, registers | 0.3 ns (own target) | 0.719 ns slow, 0.462 ns fast routed (0.806 / 0.671 after the tree) | `flow/clock_report.tcl` on run signoff-12's layout and SPEF, run cts-07 |
+| SRAM clock lead | 0.8 ns planned | 0.772 ns slow, 0.339 ns fast routed | `flow/clock_report.tcl`, run signoff-12 |
 
 ## Status
 
 Closed: the specification, the reference model, the full RTL, the
-testbench with all eleven runs bit-exact, mutants and coverage, the
-throughput at window depths 12, 16 and 24, and a placed database on the
-designed floorplan that meets the placement slack target and the window
-distance (run place-07).
-
-Closed as well: scan on every flop in eight chains, the clock trees
-with the SRAM clock pins at the planned lead, global routing without
-overflow, the crossing schemes (the crossing check passes on the placed
-netlist), the size check, and RTL freeze with the frozen outline. The
-stages after routing are written as content-stamped make targets
-(`make final`, `make views`, `make signoff`) but have not yet run to
-the end.
+testbench with all eleven runs bit-exact on the RTL and on the routed
+netlist, mutants and coverage, the throughput at window depths 12, 16
+and 24, and a placed database that meets the placement slack target and
+the window distance (run place-07). Scan on every flop in eight chains,
+the clock trees with the SRAM clock pins at the planned lead, routing
+without overflow or router marker, fill, GDS and the whole `signoff run`
+in both modes (run signoff-12), in which placement, macros, grid,
+routing, power, IR drop, DRC, LVS, crossings, equivalence, gate-level
+simulation, the goals and the constraint checks pass. RTL freeze, with the frozen
+outline.
 
 Open (each is a row of `signoff/pending`):
 
-- detailed routing of run route-11 kept 4 markers from its 25th to its
-  45th iteration, beside double-spaced clock nets in the window cluster,
-  and did not end within the session, so the final stage, fill, GDS, the hand-off views and the
-  whole `signoff run` in both modes and corners have not run; every
-  check that needs a final database stands open;
-- setup after global routing is estimated at -0.94 ns on the left row
-  writer's beat-maximum path, and hold at -0.35 ns on scan paths; the
-  repair on the routed database (`flow/eco.tcl`) is written but not run;
-- the register clock skew is 0.806 ns against the 0.3 ns target;
+- setup at the slow corner misses by 2.43 ns on the routed database,
+  mostly on long routes from the lane logic to the lane result and
+  shadow registers; hold misses by 0.19 ns at the fast corner;
+- slew, load and fanout limits, 46 antenna nets and the clock slew
+  limit are broken on the routed database;
+- the ECO stage (`flow/eco.tcl`: diodes, slew, hold and setup repair,
+  clock fanout split, reroute) is wired into `make final`; its first
+  round brought the setup estimate from -2.59 ns to -0.77 ns by sizing
+  alone, but its reroute restarted from 83,224 router markers and had
+  not ended when these figures were taken, so no ECO'd database has
+  been signed off (`runs/route-12.rst`);
+- the register clock skew is 0.719 ns (slow) against the project's own
+  0.3 ns target on the routed database (two attempts of three made);
+- `runs/signoff.csv` is not recorded yet;
 - the synthesized size is about twice the planned 31,000 cells, which
   the plan records as a corrected planned size.
 
@@ -107,7 +118,9 @@ the depth sweep, the flow through placement, `signoff run --early` on the
 placed database, the floorplan and scan check, the cell count and the
 four-state simulation. `make final` builds the flow from synthesis to
 GDS, each stage saved and rerun only when the content of its inputs
-changes; `make views` writes the hand-off views (GDS, LEF, Liberty for
+changes, with one ECO round (`make eco`: antenna diodes, slew, hold and
+setup repair on the routed database, extracted at sign-off's corner
+scaling) between routing and the finishing steps; `make views` writes the hand-off views (GDS, LEF, Liberty for
 each corner, netlist, SPEF, SDC); `make signoff` runs the whole
 `signoff run` and then the project's own checks on the final database
 (floorplan and scan targets, window distance, clock latency and skew at
