@@ -119,10 +119,13 @@ $(WORK)/eco_repair.odb: $(STAMPS)/eco_repair.sha256
 	  test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
 
-# Reroute of the listed nets, every other wire kept
+# Reroute after the repair: the whole design from a fresh global routing
+# (full), or the listed nets only with every other wire kept (nets)
+ECO_REROUTE ?= full
 eco: $(WORK)/eco.odb
 $(WORK)/eco.odb: $(STAMPS)/eco.sha256
 	ODB=$(WORK)/eco_repair.odb NETS=$(WORK)/eco_nets.txt SDC=constraints/func.sdc \
+	  REROUTE=$(ECO_REROUTE) \
 	  OUTPUT=$@.tmp REPORTS_DIR=$(WORK)/reports/eco \
 	  openroad -threads $(NUM_CORES) -no_init -exit flow/eco_route.tcl 2>&1 | tee $(WORK)/eco_route.log; \
 	  test $${PIPESTATUS[0]} -eq 0

@@ -219,6 +219,13 @@ foreach inst [$block getInsts] {
 }
 puts "ECO clock leaf buffers moved: $leaf_moved"
 
+# Run eco-14 let repair upsize buffers to sg13g2_buf_16, 12 um wide; with
+# every other cell locked, legalization found no room for 158 of them near
+# their nets and moved them 100 to 374 um. The repair now keeps to smaller
+# buffers. The clock fanout buffers above are placed by this script and
+# keep sg13g2_buf_16.
+set_dont_use {sg13g2_buf_16}
+
 # The router leaves antenna violations that only diodes mend, so they go in
 # with the fillers out.
 stamp antennas

@@ -2,30 +2,42 @@
 # eco_route.tcl  Reroute after the ECO repair
 # ============================================================================
 
-# Second half of the ECO round: the wires of the nets that the repair changed
-# or moved are destroyed, and detailed routing routes them on the guides
-# that the repair session wrote, with every other wire kept. The repair
-# session's own edits already drop the wires of most nets that they touch
-# (run eco-14: all 7,943 listed nets came without wires); the listed nets
-# are cleared here as well so that no stale wire survives. Antennas are
-# checked again, fillers go back, and the figures after the round are read
-# on parasitics extracted in a session of their own.
+# Second half of the ECO round, in one of two ways (REROUTE):
 #
-# Run eco-13 destroyed every signal wire instead and routed all 74,000 nets
-# from guides: 3,440 markers were left after 8 iterations and 2 hours.
+#   full  every signal wire is destroyed and the design is routed as the
+#         route stage routes it: a fresh global routing with the route
+#         stage's layer capacities, antenna diodes, fillers, then detailed
+#         routing of every net. On the placement of run place-14e the route
+#         stage reached no marker at its 9th iteration in 55 minutes.
+#   nets  only the wires of the nets that the repair changed or moved are
+#         destroyed, and detailed routing routes them on the guides that
+#         the repair session wrote, every other wire kept. Run eco-14 did
+#         so and had 5,011 markers after its 5th iteration and 100 minutes:
+#         the kept wires crossed the places of the changed cells.
+#
+# Run eco-13 destroyed every signal wire but kept the repair session's
+# incremental guides: 3,440 markers were left after 8 iterations and 2 hours.
+#
+# Antennas are checked again, fillers go back, and the figures after the
+# round are read on parasitics extracted in a session of their own.
 #
 # Environment:
 #   ODB          database of flow/eco_repair.tcl
 #   NETS         the nets it changed or moved, one name per line
+#   REROUTE      full or nets (above)
 #   SDC          functional constraints
 #   OUTPUT       routed database written after the round
 #   REPORTS_DIR  folder for the round's reports
 
-foreach name {ODB NETS SDC OUTPUT REPORTS_DIR} {
+foreach name {ODB NETS REROUTE SDC OUTPUT REPORTS_DIR} {
   if {![info exists ::env($name)]} {
     puts "ERROR: $name is not set"
     exit 1
   }
+}
+if {$::env(REROUTE) ni {full nets}} {
+  puts "ERROR: REROUTE is $::env(REROUTE), not full or nets"
+  exit 1
 }
 file mkdir $::env(REPORTS_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
@@ -48,7 +60,7 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Wires of the changed nets
+# Wires
 # ----------------------------------------------------------------------------
 
 set stream [open $::env(NETS)]
@@ -59,56 +71,108 @@ if {[llength $names] == 0} {
   exit 1
 }
 
-set destroyed 0
-set unguided 0
-foreach name $names {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    puts "ERROR: net $name of $::env(NETS) not found"
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 -droute_end_iter 30]
+
+if {$::env(REROUTE) eq "full"} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "ECO full reroute: [llength $names] nets changed by the repair, wires of $destroyed nets destroyed"
+
+  # The route stage's global routing: flow/fastroute.tcl and
+  # flow/global_route.tcl set these capacities there; the clock nets'
+  # non-default rule was taken off in that stage and stays off.
+  set_global_routing_layer_adjustment Metal2 0.35
+  set_global_routing_layer_adjustment Metal3 0.3
+  set_global_routing_layer_adjustment Metal4 0.1
+  set_global_routing_layer_adjustment Metal5 0.1
+  set ndr_nets 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      incr ndr_nets
+    }
+  }
+  if {$ndr_nets} {
+    puts "ERROR: $ndr_nets nets carry a non-default rule, which the route stage takes off"
     exit 1
   }
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  # A net that connects two or more pins needs its guides from the repair
-  # session's global route
-  if {[llength [$net getGuides]] == 0 && [$net getITermCount] + [$net getBTermCount] > 1} {
-    if {$unguided < 10} {
-      puts "ECO net without guides: $name"
+  stamp "global route"
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt \
+    -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+  stamp "antennas after global route"
+  # Diodes and layer jumpers, legalized by the repair itself, as in the
+  # route stage
+  repair_antennas -iterations 5
+  check_placement -verbose
+  # Fillers go in ahead of detailed routing, as in the route stage
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+  global_connect
+} else {
+  set destroyed 0
+  set unguided 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      puts "ERROR: net $name of $::env(NETS) not found"
+      exit 1
     }
-    incr unguided
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    # A net that connects two or more pins needs its guides from the repair
+    # session's global route
+    if {[llength [$net getGuides]] == 0 && [$net getITermCount] + [$net getBTermCount] > 1} {
+      if {$unguided < 10} {
+        puts "ECO net without guides: $name"
+      }
+      incr unguided
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  puts "ECO nets listed: [llength $names], wires destroyed: $destroyed, without guides: $unguided"
+  if {$unguided} {
+    puts "ERROR: $unguided listed nets have no route guides"
+    exit 1
   }
-}
-puts "ECO nets listed: [llength $names], wires destroyed: $destroyed, without guides: $unguided"
-if {$unguided} {
-  puts "ERROR: $unguided listed nets have no route guides"
-  exit 1
 }
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# The route stage's layer limits and end iteration
 stamp "detailed route"
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 -droute_end_iter 30]
 detailed_route {*}$route_args
 
 # Antennas after the reroute
+# The diodes need the fillers' room, and fillers go back before the router
+# runs again.
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
   stamp "antenna round $round"
+  remove_fillers
   repair_antennas
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+  global_connect
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-global_connect
+if {$::env(REROUTE) eq "nets"} {
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+  global_connect
+}
 check_placement -verbose
 
 stamp write
