@@ -120,7 +120,9 @@ $(WORK)/eco_repair.odb: $(STAMPS)/eco_repair.sha256
 	mv $@.tmp $@
 
 # Reroute after the repair: the whole design from a fresh global routing
-# (full), or the listed nets only with every other wire kept (nets)
+# (full), or the listed nets only with every other wire kept (nets). The
+# choice is not part of the stage's stamp: after changing it, remove
+# $(STAMPS)/eco.sha256.
 ECO_REROUTE ?= full
 eco: $(WORK)/eco.odb
 $(WORK)/eco.odb: $(STAMPS)/eco.sha256
@@ -174,18 +176,24 @@ signoff: $(WORK)/final.odb
 	signoff run signoff/howlite.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
 	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
+# Every own check runs, and the target fails at the end if any failed; the
+# name of each failed check is printed
 own-checks: $(WORK)/final.odb
+	@failed=""; \
 	ODB=$(WORK)/final.odb FLOORPLAN_REPORT=$(WORK)/reports/ihp-sg13g2/howlite/base/floorplan_size.rpt \
-	  openroad -no_init -exit flow/check_floorplan.tcl
-	ODB=$(WORK)/final.odb openroad -no_init -exit flow/window_distance.tcl
-	CORNER=slow ODB=$(WORK)/final.odb SDC=constraints/func.sdc \
-	  SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	  openroad -no_init -exit flow/clock_report.tcl
-	CORNER=fast ODB=$(WORK)/final.odb SDC=constraints/func.sdc \
-	  SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
-	  openroad -no_init -exit flow/clock_report.tcl
-	bash tests/scan_shift.sh $(WORK)/final.v $(WORK)/logs/ihp-sg13g2/howlite/base/3_3_place_gp.log
-	bash tests/four_state.sh $(WORK)/final.v
+	  openroad -no_init -exit flow/check_floorplan.tcl || failed="$$failed floorplan"; \
+	ODB=$(WORK)/final.odb openroad -no_init -exit flow/window_distance.tcl || failed="$$failed window_distance"; \
+	for corner in slow fast; do \
+	  case $$corner in slow) spef=slow_1p08V_125C;; fast) spef=fast_1p32V_m40C;; esac; \
+	  CORNER=$$corner ODB=$(WORK)/final.odb SDC=constraints/func.sdc \
+	    SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef \
+	    openroad -no_init -exit flow/clock_report.tcl || failed="$$failed clock_report_$$corner"; \
+	done; \
+	bash tests/scan_shift.sh $(WORK)/final.v $(WORK)/logs/ihp-sg13g2/howlite/base/3_3_place_gp.log \
+	  || failed="$$failed scan_shift"; \
+	bash tests/four_state.sh $(WORK)/final.v || failed="$$failed four_state"; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"
 
 # ----------------------------------------------------------------------------
 # Checks

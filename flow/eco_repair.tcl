@@ -45,13 +45,51 @@ foreach library [list $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
+source $platform/setRC.tcl
+
+# Nets that the repair creates or changes have no extracted parasitics. Run
+# eco-15 read only the SPEF, so they had none at all (EST-0027: wire load
+# models, which the kit lacks): fanout repair hung 0.41 pF of new wire on
+# sg13g2_buf_1 buffers, and the routed setup went from -2.30 to -3.92 ns.
+# The repairs below therefore estimate the nets they change from placement
+# (the SPEF stays on every other net). On 119 sampled nets of run
+# place-14e's routed database, the extracted wire capacitance at the slow
+# corner was 1.32 times the platform's placement estimate (median 1.27,
+# tenth to ninetieth percentile 0.93 to 1.63), so the estimate takes the
+# platform's wire capacitance times 1.32.
+set rc_scale 1.32
+set stream [open $platform/setRC.tcl]
+set scaled 0
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} \
+         $line -> layer resistance capacitance]} {
+    set_layer_rc -layer $layer -resistance $resistance \
+      -capacitance [expr {$capacitance * $rc_scale}]
+    incr scaled
+  } elseif {[regexp {^\s*set_wire_rc\s+(-signal|-clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} \
+               $line -> kind resistance capacitance]} {
+    set_wire_rc $kind -resistance $resistance -capacitance [expr {$capacitance * $rc_scale}]
+    incr scaled
+  }
+}
+close $stream
+# Metal1 to Metal5 and the signal and clock wire values
+if {$scaled != 7} {
+  puts "ERROR: $scaled wire values scaled from $platform/setRC.tcl, expected 7"
+  exit 1
+}
+
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
+
+# The SDC measures the registers' mean clock arrival for its port budgets
+# when it is read, so it comes after the parasitics, as in sign-off.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 # scan_en stays free, so the shift paths get hold repair as well
 unset_case_analysis [get_ports scan_en]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -83,8 +121,6 @@ proc stamp {step} {
   puts "ECO step: $step at [clock format [clock seconds] -format %H:%M:%S]"
 }
 
-read_spef -corner slow $::env(SPEF_SLOW)
-read_spef -corner fast $::env(SPEF_FAST)
 report_round before
 
 # ----------------------------------------------------------------------------
@@ -230,6 +266,11 @@ set_dont_use {sg13g2_buf_16}
 # with the fillers out.
 stamp antennas
 repair_antennas
+# From here the repairs estimate the nets they change from placement. Set
+# after the edits above: with the source set before them, the edits left
+# the estimator with pending nets and repair_design stopped (EST-0104). The
+# clock fanout nets made above stay without parasitics.
+est::set_parasitics_src placement
 stamp "slew and load"
 repair_design -verbose
 stamp hold

@@ -187,10 +187,15 @@ set spef_fast $::env(REPORTS_DIR)/eco_after_fast.spef
 exec env ODB=$::env(OUTPUT) SPEF_SLOW=$spef_slow SPEF_FAST=$spef_fast \
   openroad -no_init -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
 
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 read_spef -corner slow $spef_slow
 read_spef -corner fast $spef_fast
+# The SDC takes its port budgets from the built clock tree only with this
+# set, and measures the tree when it is read, so after the parasitics.
+# Run eco-15 read it without, which put every input's hold budget at the
+# ideal clock (-0.82 ns at the fast corner on the ports alone).
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 set report $::env(REPORTS_DIR)/eco_after.rpt
 report_checks -path_delay max -group_path_count 5 -scenes slow -digits 3 \
