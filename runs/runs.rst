@@ -37,6 +37,11 @@ place-14c (10)    12    place -0.73     not read not run   not run  not run not 
 cts-14d   (10)    12    cts   -5.29     -92.97   not read  not run  not run not read
 place-14e 9b717d9 12    drt   -0.24 (9) -1.64    0.05 (3)  0        0 (9)   not read
 eco-14    9b717d9 12    eco   -0.64(11) not read 0.05(11)  not run  5011    not read
+sign-14e  d21cf1e 12    final -2.141    -491.9   -0.12(12) 0        0 (7)   not read
+eco-15    d21cf1e 12    eco   -0.87(13) not read 0.05(13)  0        0       not read
+sign-15   d21cf1e 12    final -3.741    -299.2   -0.07(12) 0        0 (7)   not read
+eco-16    e83dcd5 12    eco   -0.60(13) not read 0.05(13)  0        0       not read
+sign-16   e83dcd5 12    final -1.203    -190.9   -0.09(12) 0        0 (7)   not read
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -74,6 +79,17 @@ run place-14e's routed database (hold at the fast corner); router
 markers after the 5th iteration of its reroute of the changed nets,
 which was stopped there.
 
+(12) Worst hold of the whole run over its corners, to 0.01 ns, on sign-off's extraction
+(signoff-14e at the slow corner, the others at the fast corner). Run
+signoff-14e is the routed database of run place-14e finished without
+an ECO round; runs signoff-15 and signoff-16 are ``make final`` after
+ECO rounds eco-15 and eco-16.
+
+(13) Slack estimates after the ECO round's repair, on the extraction of
+run place-14e's routed database (hold at the fast corner); the overflow
+and DRC columns are those of the round's full reroute, which ended with
+no router marker.
+
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst
 paths, and run place-07 is the first to meet both the placement slack
@@ -89,8 +105,9 @@ covers place-02), ``place-04-window-clusters.rst``,
 ``eco-13.rst`` (the second ECO round), ``place-14.rst`` (runs place-14a
 to place-14e, the rebuild on a new host and placement without the
 routability mode), ``eco-14.rst`` (the ECO round split in repair and
-reroute) and
+reroute), ``eco-15.rst`` (runs eco-15 and eco-16 with a full reroute,
+and the whole sign-off runs signoff-14e, signoff-15 and signoff-16) and
 ``function.rst`` for the function checks. The layout picture
 ``place.png`` is that of run place-07, and ``route.png`` that of the
-routed database of run place-14e (``flow/layout_image.tcl``, scaled to
+final database of run signoff-16 (``flow/layout_image.tcl``, scaled to
 1,000 pixels and 64 colours with ImageMagick's ``convert``).
