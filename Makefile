@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          VERILOG_FILES="$(abspath $(RTL))"
 
 .PHONY: all synth floorplan global-place place cts route eco-repair eco final views signoff own-checks \
-        checks image scan-shift ci clean-flow FORCE
+        checks pin-order image scan-shift ci clean-flow FORCE
 all: final
 
 # ----------------------------------------------------------------------------
@@ -30,7 +30,7 @@ all: final
 INPUTS_synth     = $(RTL) constraints/func.sdc flow/config.mk flow/synth.mk
 INPUTS_floorplan = $(WORK)/synth.odb flow/config.mk flow/floorplan.mk \
                    flow/floorplan.tcl flow/scan_replace.tcl \
-                   flow/macro_placement.tcl flow/pin_order.tcl \
+                   flow/macro_placement.tcl flow/pin_order.tcl flow/howlite.pins \
                    flow/keepout.tcl flow/pdn.tcl flow/tracks.tcl \
                    flow/fastroute.tcl
 INPUTS_place     = $(WORK)/floorplan.odb flow/config.mk flow/place.mk \
@@ -203,6 +203,10 @@ checks: $(WORK)/place.odb
 	ODB=$(WORK)/place.odb FLOORPLAN_REPORT=$(WORK)/reports/ihp-sg13g2/howlite/base/floorplan_size.rpt \
 	  openroad -no_init -exit flow/check_floorplan.tcl
 	ODB=$(WORK)/place.odb openroad -no_init -exit flow/window_distance.tcl
+
+# The pin order file must be the generator's output for the current RTL
+pin-order:
+	python3 flow/gen_pin_order.py --check
 
 image: $(WORK)/place.odb
 	ODB=$(WORK)/place.odb IMAGE=$(WORK)/place.png QT_QPA_PLATFORM=offscreen \

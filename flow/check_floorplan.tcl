@@ -9,6 +9,7 @@ proc setting {name default} {
 set database    [setting ODB build/flow/place.odb]
 set config_file [setting CONFIG flow/config.mk]
 set size_report [setting FLOORPLAN_REPORT build/flow/reports/ihp-sg13g2/howlite/base/floorplan_size.rpt]
+set pin_file    [setting PIN_ORDER flow/howlite.pins]
 
 set failures 0
 
@@ -49,7 +50,7 @@ set sram_tiers {
 # Inputs
 # ----------------------------------------------------------------------------
 
-foreach path [list $database $config_file $size_report] {
+foreach path [list $database $config_file $size_report $pin_file] {
   if {![file readable $path]} {
     abort "cannot read $path"
   }
@@ -87,6 +88,24 @@ foreach line [split [read $stream] "\n"] {
   dict set recorded $name $value
 }
 close $stream
+
+# Pin order: edge, layer, band, index along the edge, port bit, direction
+set pin_order {}
+set stream [open $pin_file]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] != 6 || ![string is integer -strict [lindex $fields 3]]} {
+    abort "unparsed line in $pin_file: $line"
+  }
+  lappend pin_order $fields
+}
+close $stream
+if {[llength $pin_order] == 0} {
+  abort "$pin_file lists no pins"
+}
 
 foreach name {START_UTILIZATION DIE_ASPECT_RATIO MACRO_PLACE_HALO MIN_ROUTING_LAYER
               MAX_ROUTING_LAYER GPL_TIMING_DRIVEN CORNERS} {
@@ -287,16 +306,11 @@ check keepout/blockages [expr {$covered == 2}] "$covered of 2 back-to-back pairs
 # ----------------------------------------------------------------------------
 
 set south_order {}
-foreach bus {s_left s_right} {
-  for {set bit 0} {$bit < 32} {incr bit} {
-    lappend south_order "${bus}_tdata\[$bit\]"
+foreach record $pin_order {
+  if {[lindex $record 0] eq "south"} {
+    lappend south_order [lindex $record 4]
   }
-  lappend south_order ${bus}_tvalid ${bus}_tready ${bus}_tlast ${bus}_tuser
 }
-for {set bit 0} {$bit < 96} {incr bit} {
-  lappend south_order "m_point_tdata\[$bit\]"
-}
-lappend south_order m_point_tvalid m_point_tready m_point_tlast m_point_tuser
 
 proc pin_box {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
@@ -360,6 +374,82 @@ check pins/west [expr {[llength $misplaced] == 0 && $west_count > 0}] \
   "$west_count clock, reset, APB and scan pins on the west edge, misplaced: [lrange $misplaced 0 4]"
 check pins/layers [expr {[llength $layer_misses] == 0}] \
   "signal pins on Metal1 to $top_signal_layer, others: [lrange $layer_misses 0 4]"
+
+# Edge, layer, band and place of every pin against the pin order file. The
+# index counts west to east on the south edge and top down on the west edge.
+set placed [dict create]
+set along  [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name      [$bterm getName]
+  set direction [string tolower [$bterm getIoType]]
+  set box [pin_box $name]
+  if {$box eq ""} {
+    dict set placed $name [list unplaced - - - $direction]
+    continue
+  }
+  lassign $box x1 y1 x2 y2 layer
+  set x [expr {($x1 + $x2) / 2}]
+  set y [expr {($y1 + $y2) / 2}]
+  if {$x1 == [$die xMin]} {
+    set edge west
+    set key  [expr {-$y}]
+  } elseif {$y1 == [$die yMin]} {
+    set edge south
+    set key  $x
+  } elseif {$x2 == [$die xMax]} {
+    set edge east
+    set key  [expr {-$y}]
+  } elseif {$y2 == [$die yMax]} {
+    set edge north
+    set key  $x
+  } else {
+    set edge inside
+    set key  0
+  }
+  if {$edge eq "south"} {
+    set band stream
+  } elseif {$edge eq "west" && $y > [[lindex $channel_m 0] yMax] && $y < [[lindex $channel_m 1] yMin]} {
+    set band channel_m
+  } elseif {$edge eq "west" && $y > [$core yMin] && $y < $south_top} {
+    set band south_band
+  } else {
+    set band -
+  }
+  dict set placed $name [list $edge $layer $band - $direction]
+  dict lappend along $edge [list $key $name]
+}
+dict for {edge pins} $along {
+  set index 0
+  foreach pin [lsort -real -index 0 $pins] {
+    dict set placed [lindex $pin 1] [lreplace [dict get $placed [lindex $pin 1]] 3 3 $index]
+    incr index
+  }
+}
+
+set order_failures $failures
+set listed [dict create]
+foreach record $pin_order {
+  lassign $record edge layer band index name direction
+  set expected [list $edge $layer $band [scan $index %d] $direction]
+  if {[dict exists $listed $name]} {
+    check pins/order 0 "$name is listed twice in $pin_file"
+  } elseif {![dict exists $placed $name]} {
+    check pins/order 0 "$name is in $pin_file, the block has no such port"
+  } elseif {[dict get $placed $name] ne $expected} {
+    check pins/order 0 "$name placed [join [dict get $placed $name]], $pin_file [join $expected]"
+  }
+  dict set listed $name 1
+  dict unset placed $name
+}
+foreach name [dict keys $placed] {
+  check pins/order 0 "$name is missing from $pin_file"
+}
+if {$failures == $order_failures} {
+  check pins/order 1 "[llength $pin_order] pins on the edge, layer, band and index of $pin_file"
+}
 
 # ----------------------------------------------------------------------------
 # Routing layers

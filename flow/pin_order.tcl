@@ -16,34 +16,50 @@ set track_x 0.48
 set track_y 0.42
 
 # ----------------------------------------------------------------------------
-# South edge
+# Pin order file
 # ----------------------------------------------------------------------------
 
-# Left camera, right camera, then points, bit 0 westmost in each bus and the
-# handshake bits east of their bus.
-set south_pins {}
-foreach bus {s_left s_right} {
-  for {set bit 0} {$bit < 32} {incr bit} {
-    lappend south_pins "${bus}_tdata\[$bit\]"
+set pin_file [file join [file dirname [file normalize [info script]]] howlite.pins]
+if {[catch {open $pin_file} stream]} {
+  utl::error FLW 905 "cannot read the pin order: $stream"
+}
+set pin_lines [split [read $stream] "\n"]
+close $stream
+
+# Pins of each edge and band, in file order. The index column must count
+# along each edge, so that a hand-edited line out of place is caught.
+set pin_groups [dict create]
+set listed     [dict create]
+set edge_count [dict create south 0 west 0]
+foreach line $pin_lines {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
   }
-  lappend south_pins ${bus}_tvalid ${bus}_tready ${bus}_tlast ${bus}_tuser
+  set fields [regexp -all -inline {\S+} $line]
+  lassign $fields edge layer band index name direction
+  if {[llength $fields] != 6 || ![dict exists $edge_count $edge]
+      || $index ne [dict get $edge_count $edge]} {
+    utl::error FLW 906 "line not understood or out of place in $pin_file: $line"
+  }
+  dict incr edge_count $edge
+  if {[$block findBTerm $name] eq "NULL"} {
+    utl::error FLW 907 "$pin_file names $name, which the block lacks"
+  }
+  if {[dict exists $listed $name]} {
+    utl::error FLW 908 "$pin_file names $name twice"
+  }
+  dict set listed $name 1
+  dict lappend pin_groups [list $edge $band] [list $name $layer]
 }
-for {set bit 0} {$bit < 96} {incr bit} {
-  lappend south_pins "m_point_tdata\[$bit\]"
-}
-lappend south_pins m_point_tvalid m_point_tready m_point_tlast m_point_tuser
 
-set south_pitch [expr {($core_ux - $core_lx) / [llength $south_pins]}]
-set index 0
-foreach name $south_pins {
-  set x [expr {round(($core_lx + ($index + 0.5) * $south_pitch) / $track_x) * $track_x}]
-  place_pin -pin_name $name -layer Metal2 -location [list $x 0] -pin_size {0.26 0.80} \
-    -force_to_die_boundary
-  incr index
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+    utl::error FLW 909 "port [$bterm getName] is missing from $pin_file"
+  }
 }
 
 # ----------------------------------------------------------------------------
-# West edge
+# West bands
 # ----------------------------------------------------------------------------
 
 # The bands are read from the placed SRAMs: channel M lies between the two
@@ -60,37 +76,43 @@ proc sram_rows {pattern} {
   utl::error FLW 902 "no SRAM matches $pattern"
 }
 
-set channel_m_bottom  [expr {[lindex [sram_rows *u_rowbuf_left1*] 1] + $halo}]
-set channel_m_top     [expr {[lindex [sram_rows *u_rowbuf_left0*] 0] - $halo}]
-set south_band_bottom [expr {$core_ly + $halo}]
-set south_band_top    [expr {[lindex [sram_rows *u_disp0*] 0] - $halo}]
+set band_limits [dict create \
+  channel_m  [list [expr {[lindex [sram_rows *u_rowbuf_left0*] 0] - $halo}] \
+                   [expr {[lindex [sram_rows *u_rowbuf_left1*] 1] + $halo}]] \
+  south_band [list [expr {[lindex [sram_rows *u_disp0*] 0] - $halo}] \
+                   [expr {$core_ly + $halo}]]]
 
-set channel_m_pins {clk rst_n scan_en test_mode}
-for {set chain 0} {$chain < 8} {incr chain} {
-  lappend channel_m_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
 
-set south_band_pins {pclk presetn psel penable pwrite pready pslverr}
-for {set bit 0} {$bit < 12} {incr bit} {
-  lappend south_band_pins "paddr\[$bit\]"
-}
-for {set bit 0} {$bit < 4} {incr bit} {
-  lappend south_band_pins "pstrb\[$bit\]"
-}
-for {set bit 0} {$bit < 32} {incr bit} {
-  lappend south_band_pins "pwdata\[$bit\]" "prdata\[$bit\]"
-}
-
-# Listed top down within each band
-foreach {pins top bottom} [list $channel_m_pins $channel_m_top $channel_m_bottom \
-                                $south_band_pins $south_band_top $south_band_bottom] {
-  set pitch [expr {($top - $bottom) / [llength $pins]}]
-  set index 0
-  foreach name $pins {
-    set y [expr {round(($top - ($index + 0.5) * $pitch) / $track_y) * $track_y}]
-    place_pin -pin_name $name -layer Metal3 -location [list 0 $y] -pin_size {0.80 0.26} \
-      -force_to_die_boundary
-    incr index
+# The south edge is one band across the core, west to east. Each west band
+# is filled top down.
+dict for {group pins} $pin_groups {
+  lassign $group edge band
+  if {$edge eq "south" && $band eq "stream"} {
+    set pitch [expr {($core_ux - $core_lx) / [llength $pins]}]
+    set index 0
+    foreach pin $pins {
+      lassign $pin name layer
+      set x [expr {round(($core_lx + ($index + 0.5) * $pitch) / $track_x) * $track_x}]
+      place_pin -pin_name $name -layer $layer -location [list $x 0] -pin_size {0.26 0.80} \
+        -force_to_die_boundary
+      incr index
+    }
+  } elseif {$edge eq "west" && [dict exists $band_limits $band]} {
+    lassign [dict get $band_limits $band] top bottom
+    set pitch [expr {($top - $bottom) / [llength $pins]}]
+    set index 0
+    foreach pin $pins {
+      lassign $pin name layer
+      set y [expr {round(($top - ($index + 0.5) * $pitch) / $track_y) * $track_y}]
+      place_pin -pin_name $name -layer $layer -location [list 0 $y] -pin_size {0.80 0.26} \
+        -force_to_die_boundary
+      incr index
+    }
+  } else {
+    utl::error FLW 910 "$pin_file has no rule for band $band on the $edge edge"
   }
 }
 

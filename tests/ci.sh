@@ -33,6 +33,7 @@ step signoff_function signoff run signoff/howlite.toml --only lock,design,bench,
 step depth_sweep      bash tests/depth_sweep.sh
 
 # flow through global placement, with the floorplan and scan check
+step pin_order        python3 flow/gen_pin_order.py --check
 step flow_place       bash flow/ci_place.sh
 step signoff_early    signoff run signoff/howlite.toml --early build/flow/ci/global_place.odb -j 8 --out build/signoff/ci_early
 step cell_count       bash tests/check_cells.sh build/flow/ci/reports/ihp-sg13g2/howlite/base/synth_stat.txt
