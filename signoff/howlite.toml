@@ -133,3 +133,20 @@ from   = ["presetn"]
 to     = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
 modes  = ["func"]
 reason = "APB reset, asserted asynchronously and released through its synchronizer"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The committed abstract and timing models are those that make views writes
+[[rebuilt]]
+committed = "views/howlite.lef"
+built     = "build/flow/views/howlite.lef"
+
+[[rebuilt]]
+committed = "views/howlite_slow.lib"
+built     = "build/flow/views/howlite_slow.lib"
+
+[[rebuilt]]
+committed = "views/howlite_fast.lib"
+built     = "build/flow/views/howlite_fast.lib"
