@@ -34,16 +34,17 @@ INPUTS_floorplan = $(WORK)/synth.odb flow/config.mk flow/floorplan.mk \
                    flow/keepout.tcl flow/pdn.tcl flow/tracks.tcl \
                    flow/fastroute.tcl
 INPUTS_place     = $(WORK)/floorplan.odb flow/config.mk flow/place.mk \
-                   flow/window_clusters.tcl flow/global_place.tcl \
+                   flow/set_rc.tcl flow/window_clusters.tcl flow/global_place.tcl \
                    flow/scan_stitch.tcl flow/place.tcl
 INPUTS_cts       = $(WORK)/place.odb flow/config.mk flow/cts.mk \
                    constraints/func.sdc flow/cts_prepare.tcl \
                    flow/cts_sram_clock.tcl flow/cts.tcl
 INPUTS_route     = $(WORK)/cts.odb flow/config.mk flow/route.mk \
                    flow/global_route.tcl flow/detail_route.tcl
-INPUTS_eco_repair = $(WORK)/route.odb constraints/func.sdc flow/extract.tcl flow/eco_repair.tcl
+INPUTS_eco_repair = $(WORK)/route.odb constraints/func.sdc flow/extract.tcl flow/eco_repair.tcl \
+                    flow/eco_corners.tcl flow/set_rc.tcl
 INPUTS_eco       = $(WORK)/eco_repair.odb $(WORK)/eco_nets.txt constraints/func.sdc \
-                   flow/extract.tcl flow/eco_route.tcl
+                   flow/extract.tcl flow/eco_route.tcl flow/eco_corners.tcl
 INPUTS_final     = $(WORK)/eco.odb flow/config.mk
 
 # ----------------------------------------------------------------------------
@@ -108,11 +109,9 @@ eco-repair: $(WORK)/eco_repair.odb
 $(WORK)/eco_nets.txt: $(WORK)/eco_repair.odb
 $(WORK)/eco_repair.odb: $(STAMPS)/eco_repair.sha256
 	mkdir -p $(WORK)/reports/eco
-	ODB=$(WORK)/route.odb SPEF_SLOW=$(WORK)/reports/eco/route_slow.spef \
-	  SPEF_FAST=$(WORK)/reports/eco/route_fast.spef \
+	ODB=$(WORK)/route.odb SPEF=$(WORK)/reports/eco/route.spef \
 	  openroad -no_init -exit flow/extract.tcl > $(WORK)/extract.log 2>&1
-	ODB=$(WORK)/route.odb SDC=constraints/func.sdc SPEF_SLOW=$(WORK)/reports/eco/route_slow.spef \
-	  SPEF_FAST=$(WORK)/reports/eco/route_fast.spef \
+	ODB=$(WORK)/route.odb SDC=constraints/func.sdc SPEF=$(WORK)/reports/eco/route.spef \
 	  OUTPUT=$@.tmp NETS=$(WORK)/eco_nets.txt REPORTS_DIR=$(WORK)/reports/eco \
 	  DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
 	  openroad -threads $(NUM_CORES) -no_init -exit flow/eco_repair.tcl 2>&1 | tee $(WORK)/eco_repair.log; \

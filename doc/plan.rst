@@ -217,6 +217,82 @@ need 0.4 to 1.1 ns of hold at the slow corner and 0.2 to 0.4 ns at the
 fast corner, with about 5 ns of setup slack, so the SRAM clock pins are
 planned about 0.8 ns ahead of the register clock.
 
+6.1 Wire estimates
+------------------
+
+Placement, the clock tree and global routing repair against estimated
+wires, and sign-off times extracted ones. The platform's estimate gives
+Metal5 less than half of its extracted capacitance. The 1,531 nets with
+over 500 um of global route run 47% of their length on Metal5 (nets
+under 50 um none), so the long lane and SRAM nets were repaired as
+light nets. Run place-14e met its placement target, and run signoff-14e
+found -2.1 ns on the same layout.
+
+The estimate was therefore fitted to sign-off's extraction of the final
+layout of run eco-16 (run signoff-16, 74,297 nets). Sign-off reads the
+same extraction at every corner, so one set of values serves both flow
+corners. flow/rc_calibration.tcl writes the global-route and Steiner
+length of every net by layer from that database, and
+flow/rc_calibration.py fits them to the extracted capacitance and
+resistance. The per-layer fit uses the 11,133 nets with over 100 um of
+global route, since shorter nets are mostly pin access. It leaves a
+median error of +1.2% on those nets and -4.3% on the 5,822 nets over
+200 um. The cut resistances are sign-off's own.
+
+The fit is right on average but light on the critical paths. The 1,533
+nets of the 300 worst sign-off paths lie in the dense lane region and
+extract 11% above it, and the estimate's RC networks add to the gap
+(doubling the wire resistance moved the estimated slack by 0.1 ns
+only). flow/estimate_check.tcl times the 100 worst sign-off endpoints on
+the estimate and on sign-off's extraction, with sign-off's Liberty
+files. The layer capacitance is set to the fit times 1.27, and the
+Steiner capacitance to 1.35 times its value on nets over 200 um, the
+factors at which the mean difference is near zero.
+
+========= ============== ============== ============== ==============
+Layer     Platform C     Set C          Platform R     Set R
+          (fF/um)        (fF/um)        (ohm/um)       (ohm/um)
+========= ============== ============== ============== ==============
+Metal2    0.169          0.168          2.54           0.65
+Metal3    0.183          0.214          1.54           0.48
+Metal4    0.166          0.243          0.63           0.91
+Metal5    0.086          0.247          0.68           0.77
+Via1-4    \-             \-             2 per cut      20 per cut
+========= ============== ============== ============== ==============
+
+The placement estimate has one value per um of Steiner length. Its
+extracted capacitance per um grows with the net, as the longer nets take
+the upper layers.
+
+==================== ======== ============= =============
+Steiner length       Nets     C (fF/um)     R (ohm/um)
+==================== ======== ============= =============
+Under 50 um          56,772   0.186         6.90
+50 to 200 um         10,346   0.192         3.00
+200 to 500 um        4,082    0.203         1.67
+Over 500 um          1,183    0.213         1.18
+Platform, signal     \-       0.173         2.07
+Set, signal          \-       0.280         1.40
+==================== ======== ============= =============
+
+Clock nets run 36% on Metal2, 39% on Metal3 and the rest above, and their
+extracted capacitance is 0.92 times the per-layer fit. The clock estimate
+is set to 0.203 fF/um and 0.63 ohm/um.
+
+The table below gives the estimated minus the extracted slack of the 100
+worst sign-off endpoints (-1.203 to -0.594 ns) on the calibration layout.
+
+======================== ============ ============ ================
+Estimate                 Mean (ns)    Worst (ns)   Within 0.3 ns
+======================== ============ ============ ================
+Global route, platform   +1.461       +2.210       0
+Global route, fit        +0.909       +1.345       0
+Global route, set        +0.055       -0.412       91
+Placement, platform      +1.490       +2.135       0
+Placement, fit           +1.050       +1.572       0
+Placement, set           +0.017       +0.646       98
+======================== ============ ============ ================
+
 7 Floorplan
 ===========
 

@@ -16,12 +16,13 @@ set lead_window [dict create slow {0.50 1.10} fast {0.25 0.60}]
 # Design and libraries
 # ----------------------------------------------------------------------------
 
-set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set timing_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_lib   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set libraries [dict create \
-  slow [list $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-             $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib] \
-  fast [list $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-             $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib]]
+  slow [list $timing_lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $sram_lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib] \
+  fast [list $timing_lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $sram_lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib]]
 if {![dict exists $libraries $corner]} {
   puts "ERROR: unknown corner $corner"
   exit 1

@@ -18,13 +18,18 @@ export NUM_CORES = 8
 # Libraries and corners
 # ----------------------------------------------------------------------------
 
-STDCELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# Timing views as sign-off reads them. Its standard cells are the
+# platform's copies of the kit's Liberty (revision 0.1.3); the kit's own
+# files (0.1.4) put the worst routed paths 0.16 ns apart from sign-off. The
+# platform's SRAM views give A_DOUT a load limit of 6.4e-14 pF, so the SRAM
+# views are the kit's, which equal sign-off's corrected copies.
+TIMING_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(STDCELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+export SLOW_LIB_FILES = $(TIMING_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_REF)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
 # The SRAM has no -40 C view, so the fast corner takes its -55 C view.
-export FAST_LIB_FILES = $(STDCELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export FAST_LIB_FILES = $(TIMING_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_REF)/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
 export LIB_FILES      = $(SLOW_LIB_FILES)
 

@@ -10,7 +10,11 @@
 # only now, so the functional SDC is read again.
 set ::clock_tree_built 1
 source $::env(HOWLITE_FUNC_SDC)
+set_max_transition 0.150 -clock_path [all_clocks]
 source $::env(HOWLITE_FLOW)/cts_sram_clock.tcl
+
+# The SRAM clock pins join the tree after its own repair
+repair_clock_nets
 
 # scan_en is left free in the flow so that the shift paths get hold repair
 # as well. Sign-off holds it by case analysis in each mode.
@@ -21,6 +25,15 @@ unset_case_analysis [get_ports scan_en]
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+
+# test_mode reaches every clock gate and reset bypass, and repair_design
+# skips a net held constant, so the case analysis is lifted for slew and
+# load repair only. Left free for timing repair, test_mode opens paths that
+# neither mode has (pready at -2.5 ns on the routed run eco-16 database).
+unset_case_analysis [get_ports test_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
+
 repair_timing_helper
 
 # In a rebuild on a new host with routability-driven placement (run
@@ -53,4 +66,5 @@ foreach corner $::env(CORNERS) {
   report_checks -path_delay min -scenes $corner -format slack_only
 }
 report_tns -max
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area

@@ -19,3 +19,8 @@ puts "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"
 if {[llength $::sram_clock_pins] != 8} {
   error "expected 8 SRAM clock pins, found [llength $::sram_clock_pins]"
 }
+
+# Clock slew target
+# Sign-off holds every clock pin to 150 ps, which the tree builder and its
+# clock net repair meet only when the SDC asks for it.
+set_max_transition 0.150 -clock_path [all_clocks]

@@ -16,13 +16,11 @@
 #   OUTPUT       database written after the repair, untouched wires kept
 #   NETS         list of the nets to reroute, one name per line
 #   REPORTS_DIR  folder for the round's reports
-#   SPEF_SLOW, SPEF_FAST
-#                parasitics of the routed database per corner
-#                (flow/extract.tcl)
+#   SPEF         parasitics of the routed database (flow/extract.tcl)
 #   DRC_REPORT   optional: the router's marker report; the nets it names are
 #                rerouted as well
 
-foreach name {ODB SDC SPEF_SLOW SPEF_FAST OUTPUT NETS REPORTS_DIR} {
+foreach name {ODB SDC SPEF OUTPUT NETS REPORTS_DIR} {
   if {![info exists ::env($name)]} {
     puts "ERROR: $name is not set"
     exit 1
@@ -31,56 +29,22 @@ foreach name {ODB SDC SPEF_SLOW SPEF_FAST OUTPUT NETS REPORTS_DIR} {
 file mkdir $::env(REPORTS_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
 
-set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-define_corners slow fast
-foreach library [list $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                      $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib] {
-  read_liberty -corner slow $library
-}
-foreach library [list $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                      $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib] {
-  read_liberty -corner fast $library
-}
+source $flow_dir/eco_corners.tcl
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
-source $platform/setRC.tcl
-
 # Nets that the repair creates or changes have no extracted parasitics. Run
 # eco-15 read only the SPEF, so they had none at all (EST-0027: wire load
-# models, which the kit lacks): fanout repair hung 0.41 pF of new wire on
-# sg13g2_buf_1 buffers, and the routed setup went from -2.30 to -3.92 ns.
-# The repairs below therefore estimate the nets they change from placement
-# (the SPEF stays on every other net). On 119 sampled nets of run
-# place-14e's routed database, the extracted wire capacitance at the slow
-# corner was 1.32 times the platform's placement estimate (median 1.27,
-# tenth to ninetieth percentile 0.93 to 1.63), so the estimate takes the
-# platform's wire capacitance times 1.32.
-set rc_scale 1.32
-set stream [open $platform/setRC.tcl]
-set scaled 0
-foreach line [split [read $stream] "\n"] {
-  if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} \
-         $line -> layer resistance capacitance]} {
-    set_layer_rc -layer $layer -resistance $resistance \
-      -capacitance [expr {$capacitance * $rc_scale}]
-    incr scaled
-  } elseif {[regexp {^\s*set_wire_rc\s+(-signal|-clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} \
-               $line -> kind resistance capacitance]} {
-    set_wire_rc $kind -resistance $resistance -capacitance [expr {$capacitance * $rc_scale}]
-    incr scaled
-  }
-}
-close $stream
-# Metal1 to Metal5 and the signal and clock wire values
-if {$scaled != 7} {
-  puts "ERROR: $scaled wire values scaled from $platform/setRC.tcl, expected 7"
-  exit 1
-}
+# models, which the kit lacks), and fanout repair hung 0.41 pF of new wire
+# on sg13g2_buf_1 buffers. The repairs below therefore estimate the nets
+# they change from placement, with the wire values fitted to extraction;
+# the SPEF stays on every other net.
+source $flow_dir/set_rc.tcl
 
-read_spef -corner slow $::env(SPEF_SLOW)
-read_spef -corner fast $::env(SPEF_FAST)
+foreach corner $corners {
+  read_spef -corner $corner $::env(SPEF)
+}
 
 # The SDC measures the registers' mean clock arrival for its port budgets
 # when it is read, so it comes after the parasitics, as in sign-off.
@@ -101,7 +65,7 @@ proc report_round {tag} {
   report_checks -path_delay max -group_path_count 5 -scenes slow -digits 3 \
     -fields {slew cap fanout} > $report
   report_checks -path_delay min -group_path_count 5 -scenes fast -digits 3 >> $report
-  foreach corner {slow fast} {
+  foreach corner $::corners {
     set scene [sta::find_scene $corner]
     puts [format "ECO %s: %s setup WNS %s ns, hold WNS %s ns" $tag $corner \
       [sta::format_time [sta::worst_slack_scene $scene max] 3] \
@@ -272,9 +236,15 @@ repair_antennas
 # clock fanout nets made above stay without parasitics.
 est::set_parasitics_src placement
 stamp "slew and load"
+unset_case_analysis [get_ports test_mode]
 repair_design -verbose
+set_case_analysis 0 [get_ports test_mode]
 stamp hold
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100 -verbose
+# Run signoff-16 found -0.086 ns at the fast corner after a round that met
+# a 0.05 ns margin on its own parasitics, then scaled to 0.88 at that
+# corner. The round now reads sign-off's extraction at every corner and
+# keeps 0.08 ns.
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.0 -repair_tns 100 -verbose
 # Setup by sizing and pin swaps only. On the routed database every rebuffer
 # try failed (RSZ-0075 with the guides of the route stage; after a fresh
 # global route RSZ-0075 and then a stop with RSZ-0074; a crash without

@@ -46,16 +46,7 @@ proc stamp {step} {
   puts "ECO step: $step at [clock format [clock seconds] -format %H:%M:%S]"
 }
 
-set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-define_corners slow fast
-foreach library [list $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                      $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib] {
-  read_liberty -corner slow $library
-}
-foreach library [list $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                      $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib] {
-  read_liberty -corner fast $library
-}
+source $flow_dir/eco_corners.tcl
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
@@ -159,8 +150,8 @@ detailed_route {*}$route_args
 
 # Antennas after the reroute
 # The diodes need the fillers' room, and fillers go back before the router
-# runs again.
-for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+# runs again. Run eco-16 left one net after two rounds, so up to four run.
+for {set round 1} {$round <= 4 && [check_antennas]} {incr round} {
   stamp "antenna round $round"
   remove_fillers
   repair_antennas
@@ -168,7 +159,9 @@ for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
   global_connect
   detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
+  puts "ECO NOTE: antenna violations remain after four rounds"
+}
 if {$::env(REROUTE) eq "nets"} {
   filler_placement {sg13g2_fill_1 sg13g2_fill_2}
   global_connect
@@ -182,13 +175,13 @@ write_db $::env(OUTPUT)
 # Figures after the round, on parasitics extracted in a session of their own
 # ----------------------------------------------------------------------------
 
-set spef_slow $::env(REPORTS_DIR)/eco_after_slow.spef
-set spef_fast $::env(REPORTS_DIR)/eco_after_fast.spef
-exec env ODB=$::env(OUTPUT) SPEF_SLOW=$spef_slow SPEF_FAST=$spef_fast \
+set spef $::env(REPORTS_DIR)/eco_after.spef
+exec env ODB=$::env(OUTPUT) SPEF=$spef \
   openroad -no_init -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
 
-read_spef -corner slow $spef_slow
-read_spef -corner fast $spef_fast
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
 # The SDC takes its port budgets from the built clock tree only with this
 # set, and measures the tree when it is read, so after the parasitics.
 # Run eco-15 read it without, which put every input's hold budget at the
@@ -201,7 +194,7 @@ set report $::env(REPORTS_DIR)/eco_after.rpt
 report_checks -path_delay max -group_path_count 5 -scenes slow -digits 3 \
   -fields {slew cap fanout} > $report
 report_checks -path_delay min -group_path_count 5 -scenes fast -digits 3 >> $report
-foreach corner {slow fast} {
+foreach corner $corners {
   set scene [sta::find_scene $corner]
   puts [format "ECO after: %s setup WNS %s ns, hold WNS %s ns" $corner \
     [sta::format_time [sta::worst_slack_scene $scene max] 3] \
@@ -215,4 +208,4 @@ set stream [open $electrical]
 set violators [regexp -all {VIOLATED} [read $stream]]
 close $stream
 puts "ECO after: $violators slew and capacitance violators"
-file delete $spef_slow $spef_fast
+file delete $spef

@@ -35,3 +35,14 @@ if {[info commands ::orfs_repair_timing_helper] eq ""} {
     ::orfs_repair_timing_helper -setup {*}$args
   }
 }
+
+# Slew and load repair with test_mode free, since repair_design skips a net
+# held constant; timing repair keeps it held, as in the functional mode.
+if {[info commands ::orfs_repair_design_helper] eq ""} {
+  rename ::repair_design_helper ::orfs_repair_design_helper
+  proc ::repair_design_helper {args} {
+    unset_case_analysis [get_ports test_mode]
+    ::orfs_repair_design_helper {*}$args
+    set_case_analysis 0 [get_ports test_mode]
+  }
+}

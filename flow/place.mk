@@ -22,3 +22,8 @@ export PRE_GLOBAL_PLACE_TCL   = $(HOWLITE_FLOW)/window_clusters.tcl
 export POST_GLOBAL_PLACE_TCL  = $(HOWLITE_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(HOWLITE_FLOW)/place.tcl
 export TNS_END_PERCENT        = 100
+
+# Wire estimates fitted to sign-off's extraction, for every later stage too.
+# The detailed placement step sources the platform's values after its PRE
+# hook, so place.tcl reads these again.
+export LAYER_PARASITICS_FILE  = $(HOWLITE_FLOW)/set_rc.tcl

@@ -3,6 +3,7 @@
 # ============================================================================
 
 set block [ord::get_db_block]
+source $::env(LAYER_PARASITICS_FILE)
 
 # Setup repair
 # Hold waits for the clock tree, so only setup is repaired here.
