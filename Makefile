@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          VERILOG_FILES="$(abspath $(RTL))"
 
 .PHONY: all synth floorplan global-place place cts route eco-repair eco final views signoff own-checks \
-        checks pin-order image scan-shift ci clean-flow FORCE
+        checks pin-order estimate-check image scan-shift ci clean-flow FORCE
 all: final
 
 # ----------------------------------------------------------------------------
@@ -218,6 +218,23 @@ own-checks: $(WORK)/final.odb
 	bash tests/four_state.sh $(WORK)/final.v || failed="$$failed four_state"; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
+
+# The global-route estimate against sign-off's extraction of the final
+# layout, on the 100 worst sign-off endpoints at the slow corner. The
+# extraction is read with the database that sign-off exported, whose net
+# names are those of its SPEF; the estimate needs the flow's global routes.
+ESTIMATE_ENDPOINTS ?= 5000
+estimate-check: $(WORK)/final.odb
+	@test -s $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef || \
+	  { echo "ESTIMATE CHECK FAIL: no sign-off SPEF, run make signoff first"; exit 1; }
+	mkdir -p $(WORK)/reports/estimate
+	ESTIMATE=global_routing ODB=$(WORK)/final.odb SDC=constraints/func.sdc ENDPOINTS=$(ESTIMATE_ENDPOINTS) \
+	  OUTPUT=$(WORK)/reports/estimate/global_routing.rpt openroad -no_init -exit flow/estimate_check.tcl
+	ODB=$(SIGNOFF_OUT)/layout/final.odb SDC=constraints/func.sdc ENDPOINTS=$(ESTIMATE_ENDPOINTS) \
+	  SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  OUTPUT=$(WORK)/reports/estimate/extracted.rpt openroad -no_init -exit flow/estimate_check.tcl
+	python3 flow/estimate_check.py $(WORK)/reports/estimate/global_routing.rpt \
+	  $(WORK)/reports/estimate/extracted.rpt 100 0.3
 
 # ----------------------------------------------------------------------------
 # Checks
