@@ -19,12 +19,27 @@ done
 # Flow from a clean build folder
 # ----------------------------------------------------------------------------
 
-rm -rf "$build"
-mkdir -p "$build"
-if ! timeout 30m make global-place BUILD="$build" > "$build/flow.log" 2>&1; then
-  tail -40 "$build/flow.log"
-  echo "CI PLACE FAIL: the flow stopped, see $build/flow.log"
-  exit 1
+# ODB names a placed database to check instead, and skips the flow. SDC
+# replaces the func constraints, and FLOORPLAN_REPORT the size report of the
+# synthesized netlist, which is otherwise taken from beside the database.
+database=${ODB:-$build/global_place.odb}
+func_sdc=${SDC:-constraints/func.sdc}
+size_report=${FLOORPLAN_REPORT:-$(dirname "$database")/reports/ihp-sg13g2/howlite/base/floorplan_size.rpt}
+
+if [ -n "${ODB:-}" ]; then
+  for file in "$ODB" "$func_sdc" "$size_report"; do
+    [ -s "$file" ] || { echo "CI PLACE FAIL: missing $file"; exit 1; }
+  done
+  mkdir -p "$build"
+  echo "CI PLACE NOTE: checks only, on $ODB with $func_sdc"
+else
+  rm -rf "$build"
+  mkdir -p "$build"
+  if ! timeout 30m make global-place BUILD="$build" > "$build/flow.log" 2>&1; then
+    tail -40 "$build/flow.log"
+    echo "CI PLACE FAIL: the flow stopped, see $build/flow.log"
+    exit 1
+  fi
 fi
 
 libraries=$(make -s --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/config.mk" \
@@ -42,13 +57,13 @@ cat > "$build/ci_checks.tcl" <<EOF
 foreach library {$libraries} {
   read_liberty \$library
 }
-read_db $build/global_place.odb
+read_db $database
 set block [ord::get_db_block]
 set failures 0
 
 # SDC of the session's mode
 set mode \$::env(MODE)
-read_sdc constraints/\$mode.sdc
+read_sdc \$::env(MODE_SDC)
 puts "CHECK_SETUP \$mode BEGIN"
 check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
 puts "CHECK_SETUP \$mode END"
@@ -153,7 +168,11 @@ EOF
 
 status=0
 for mode in func shift; do
-  MODE=$mode openroad -no_init -exit "$build/ci_checks.tcl" > "$build/ci_checks_$mode.log" 2>&1 || status=$?
+  mode_sdc=constraints/$mode.sdc
+  if [ "$mode" = func ]; then
+    mode_sdc=$func_sdc
+  fi
+  MODE=$mode MODE_SDC=$mode_sdc openroad -no_init -exit "$build/ci_checks.tcl" > "$build/ci_checks_$mode.log" 2>&1 || status=$?
 done
 cat "$build/ci_checks_func.log" "$build/ci_checks_shift.log" > "$build/ci_checks.log"
 cat "$build/ci_checks.log"
@@ -204,20 +223,22 @@ done
 # legalization then retries with a window of 2,000 sites and 300 rows, and
 # says so; the global placer's closing figures go to the log for diagnosis.
 cat > "$build/legalize.tcl" <<EOF
-read_db $build/global_place.odb
+read_db $database
 if {[catch {detailed_placement} message]} {
   puts "CI PLACE NOTE: default legalization window failed (\$message), retried with a wider one"
   detailed_placement -max_displacement {960 1134}
 }
 write_db $build/legalized.odb
 EOF
-grep -E "GPL-(0089|1001|1002|1003|1004|1005|1014)" "$build/flow.log" || true
+if [ -f "$build/flow.log" ]; then
+  grep -E "GPL-(0089|1001|1002|1003|1004|1005|1014)" "$build/flow.log" || true
+fi
 if ! timeout 10m openroad -no_init -exit "$build/legalize.tcl" > "$build/legalize.log" 2>&1 \
    || [ ! -s "$build/legalized.odb" ]; then
   tail -20 "$build/legalize.log"
   echo "CI PLACE FAIL: legalization of the global placement"
   verdict=1
-elif ! ODB="$build/legalized.odb" FLOORPLAN_REPORT="$reports/floorplan_size.rpt" \
+elif ! ODB="$build/legalized.odb" FLOORPLAN_REPORT="$size_report" \
      openroad -no_init -exit flow/check_floorplan.tcl > "$build/check_floorplan.log" 2>&1; then
   verdict=1
 fi

@@ -14,17 +14,23 @@ made on the work tree of commit 2d7262e, whose RTL is that of commit
 02973b7. All eleven bench runs pass bit-exact. The earlier figures come
 from CI's script (``make ci``) in a fresh clone of commit baeeeec.
 
-================= ============ ============ ============
-Figure            Limit        baeeeec      2d7262e
-================= ============ ============ ============
-bench_row_cycles  600          546          546
-invalid region    600 (bench)  580          580
-flat plate d 300  600 (bench)  585          585
-Lines covered     90%          99.8%        100%
-Branches covered  90%          99.5%        99.7%
-Mutants, all      26 of 30     26 of 30     27 of 30
-Mutants, control  14 of 20     17 of 20     18 of 20
-================= ============ ============ ============
+The latest round ran ``signoff run signoff/howlite.toml --only
+bench,mutants -j 2`` on a work tree whose RTL is still that of commit
+02973b7, with the framing case extended (section 2) and the window head
+check in the testbench (section 4). Coverage was not run in that round.
+The figures of the three runs are compared below.
+
+================= ============ ============ ============ ============
+Figure            Limit        baeeeec      2d7262e      Latest round
+================= ============ ============ ============ ============
+bench_row_cycles  600          546          546          546
+invalid region    600 (bench)  580          580          580
+flat plate d 300  600 (bench)  585          585          585
+Lines covered     90%          99.8%        100%         not run
+Branches covered  90%          99.5%        99.7%        not run
+Mutants, all      26 of 30     26 of 30     27 of 30     27 of 30
+Mutants, control  14 of 20     17 of 20     18 of 20     18 of 20
+================= ============ ============ ============ ============
 
 The one branch not reached is in ``howlite_reset_sync.sv`` (line 26).
 
@@ -51,26 +57,122 @@ run out of row in pass 1 when the row maximum lies before DISP_MIN and a
 target lies above every later phase, so the disparity case gains such a
 row. The mutant then hangs the run at point beat 5,632.
 
+The latest round answered no survivor with a kill. Each of the five was
+read again down to the ports (section 3). Four change no output that the
+specification defines, and the fifth needs a run far longer than the
+bench may take. The framing case gained two row pairs whose rows end
+exactly where the row-end term of the row writer decides (a row of 511
+beats, whose tlast falls in the low half of word 255, and a row of 510
+beats, after which word 255 is padded alone). Both writers see both
+rows. The bench passes them, and the row-end survivor passes them too,
+as its reading predicts.
+
 3 Survivors
 ===========
 
-These mutants survive the bench. Each is listed with the reading made
-of it. None was proved equivalent by the tool.
+These mutants survive the bench in the latest round, each under the
+draw number that sign-off gives it. None was proved equivalent by the
+tool. Each is listed with the reading made of it and the result of that
+round.
 
-======================================================= =============================================
-Mutant                                                  Reading
-======================================================= =============================================
-row count synchronizer output never reset               visible only in the first pclk cycles after
-                                                        an APB reset; the specification lets
-                                                        ROW_COUNT lag, so no test can demand 0 there
-SRAM read flag stuck at 1 on the capture clock gate     the macro output holds between reads, so the
-                                                        extra loads carry the same value
-lane 3 target register never reset                      the register is written before it is read
-row writer head stuck in the row-end term               believed equivalent, not proved: the term
-                                                        matters only for a write to word 255 without
-                                                        padding, and that write always carries the
-                                                        row's last beat (beat 512, or an earlier
-                                                        tlast), whose last flag is set; no test is
-                                                        written
-row number bit 12 stuck at 0                            needs 4,096 row pairs in one frame
-======================================================= =============================================
+=========================== ============================================= ==========
+Mutant                      Reading                                       Result
+=========================== ============================================= ==========
+13: row count synchronizer  Not observable at the ports. The input        survives
+output never reset          stage is held at 0 during an APB reset, so
+                            the output flop is cleared at the first pclk
+                            edge of the reset anyway, and differs only
+                            from the falling edge of presetn to that
+                            edge. Its one load is prdata, which takes
+                            it at that edge only for an access to
+                            ROW_COUNT, while pready is low. An access
+                            completes at the earliest in the first cycle
+                            after release, at least three pclk edges
+                            later, and prdata is loaded again at every
+                            edge while psel is held, so no completed
+                            transfer returns the held count
+15: SRAM read flag stuck at  Equivalent. The macro output register         survives
+1 on the capture clock      changes only at a read edge (A_REN is en and
+gate                        not we, so a write leaves it alone), and the
+                            flag opens the gate in the cycle after every
+                            read. rd_data therefore equals the macro
+                            output of the cycle before in both designs
+                            from the first read on. Before that read
+                            both hold an undefined power-up value that
+                            nothing uses
+27: lane 3 target register  Equivalent while test_mode is low. The        survives
+never reset                 target reaches the outputs only through
+                            terms that the lane's active flag masks (the
+                            group completion, the furthest stop, hold,
+                            row end) and through result registers whose
+                            clock gate opens only while active. active
+                            is reset and is set only by a group load,
+                            which writes the target on the same edge
+91: row writer head stuck   Equivalent. The framing counter and the word  survives
+in the row-end term         address restart together at every row end,
+                            so beat n of a row (from 1) is written to
+                            word (n - 1)/2, in the high half when n is
+                            even. The framing marks as last every beat
+                            with tlast and beat 512. Word 255 is written
+                            without
+                            padding only by beat 511 with tlast (low
+                            half) or by beat 512 (high half), both
+                            marked last, so the term is 1 wherever it
+                            decides. The two framing row pairs of
+                            section 2 end there, and the mutant passes
+                            them
+101: row number bit 12      Reachable at the ports but not within the     survives
+stuck at 0                  bench's time. Bit 12 is first set at row
+                            pair 4,096 of a frame, so a run that kills
+                            it needs 4,097 row pairs in one frame. Each
+                            gives 512 point beats, one a clock at most,
+                            so the run takes 2,097,664 clk cycles (15.5
+                            ms) or more. At the workload's speed in the
+                            sign-off bench (0.66 ms a second) that is
+                            24 s, 60% of the 40 s that all runs together
+                            may take, and the gate-level runs of the
+                            final netlist (26 to 31 us a second) would
+                            need about nine minutes for each of their
+                            four starts
+=========================== ============================================= ==========
+
+4 Window head check
+===================
+
+The window controller must never take a word into the window while it
+holds words and has no head slot, because the lanes then order the ring
+from slot 0 instead of from the head. The first word of a pass enters an
+empty window alone and must set the head itself. This state was not
+proved at RTL freeze.
+
+The testbench checks both conditions on every clock edge outside reset
+and outside a pass start, and fails the run through its own error count,
+so the run ends with BENCH FAIL. The check reads the window controller
+inside the design, which the sign-off bench may not do and which no
+netlist could serve, so it is compiled only when HOWLITE_WINDOW_CHECK is
+defined. CI's step ``window_check`` builds the RTL bench with it and runs
+every run that design.json lists. A run that saw no capture, or no first
+word of a pass, also fails. In the latest round all eleven runs passed,
+with the captures counted below.
+
+================ ============ ======================
+Run              Captures     First words of a pass
+================ ============ ======================
+workload         5,826        24
+backpressure     2,957        12
+invalid          4,935        26
+disparity        5,631        24
+depth            3,528        18
+config           7,706        32
+reset_core       3,665        15
+reset_apb        4,435        18
+reset_both       4,446        18
+apb              2,911        12
+framing          4,429        21
+================ ============ ======================
+
+``tests/faults/window_head_bad.sh`` builds the same bench with a fault
+that holds the head slot at 0 for 40 clk cycles from point beat 64 of
+the workload run. The check fails the run at the next capture ("window
+captures slots 101 with no head slot, slots 111 in use"), and the script
+passes only on that message and BENCH FAIL.

@@ -258,6 +258,9 @@ module howlite_tb;
       return;
     end
     finished = 1'b1;
+`ifdef HOWLITE_WINDOW_CHECK
+    report_window_check();
+`endif
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1285,6 +1288,55 @@ module howlite_tb;
     run_frames(0);
     complete_run();
   endtask
+
+  // ==========================================================================
+  // Window head check
+  // ==========================================================================
+
+  // The window must never take a word while it holds words without a head
+  // slot, and the first word of a pass must set the head. The check reads
+  // the window controller inside the design, which the sign-off bench and
+  // its netlist runs may not do, so only RTL builds that define
+  // HOWLITE_WINDOW_CHECK compile it. A word taken at a pass start is dropped
+  // by the clear of that edge and is not judged.
+`ifdef HOWLITE_WINDOW_CHECK
+`define HOWLITE_WINDOW dut.u_matcher.u_window_ctrl
+
+  int window_captures;
+  int window_first_words;
+
+  initial begin
+    window_captures    = 0;
+    window_first_words = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && !`HOWLITE_WINDOW.clear && |`HOWLITE_WINDOW.slot_write) begin
+      window_captures++;
+      if (!(|`HOWLITE_WINDOW.head_slot)) begin
+        if (|`HOWLITE_WINDOW.slot_used) begin
+          fail($sformatf("window captures slots %b with no head slot, slots %b in use",
+                         `HOWLITE_WINDOW.slot_write, `HOWLITE_WINDOW.slot_used));
+        end else if (!(|`HOWLITE_WINDOW.next_head_slot)) begin
+          fail($sformatf("first word of a pass in slots %b sets no head slot",
+                         `HOWLITE_WINDOW.slot_write));
+        end else begin
+          window_first_words++;
+        end
+      end
+    end
+  end
+
+  // A check that never saw a capture has judged nothing
+  function automatic void report_window_check();
+    $display("window captures %0d, first words of a pass %0d", window_captures, window_first_words);
+    if (window_captures == 0 || window_first_words == 0) begin
+      fail("window head check saw no capture or no first word of a pass");
+    end
+  endfunction
+
+`undef HOWLITE_WINDOW
+`endif
 
   // ==========================================================================
   // Main sequence

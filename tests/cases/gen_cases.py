@@ -471,6 +471,11 @@ def framing():
     case.frame(registers)
     case.pair(*surface(7), left_options={"first": False})
     case.pair(*surface(8))
+
+    # tlast in the low half of word 255, and in the high half of word 254
+    # with word 255 padded alone
+    case.pair(*surface(9), left_options={"count": 511}, right_options={"count": 510})
+    case.pair(*surface(10), left_options={"count": 510}, right_options={"count": 511})
     return case
 
 
