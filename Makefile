@@ -35,7 +35,7 @@ INPUTS_floorplan = $(WORK)/synth.odb flow/config.mk flow/floorplan.mk \
                    flow/fastroute.tcl
 INPUTS_place     = $(WORK)/floorplan.odb flow/config.mk flow/place.mk \
                    flow/set_rc.tcl flow/window_clusters.tcl flow/global_place.tcl \
-                   flow/scan_stitch.tcl flow/place.tcl
+                   flow/scan_stitch.tcl flow/place.tcl flow/rebuffer_chains.tcl
 INPUTS_cts       = $(WORK)/place.odb flow/config.mk flow/cts.mk \
                    constraints/func.sdc flow/cts_prepare.tcl \
                    flow/cts_sram_clock.tcl flow/cts.tcl

@@ -36,6 +36,16 @@ set_case_analysis 0 [get_ports test_mode]
 
 repair_timing_helper
 
+# Rebuffer chains of the repair, then sizing and hold once more
+source $::env(HOWLITE_FLOW)/rebuffer_chains.tcl
+if {[remove_rebuffer_chains]} {
+  estimate_parasitics -placement
+  repair_design -match_cell_footprint
+  estimate_parasitics -placement
+  repair_timing -setup -skip_buffering -repair_tns 100 -match_cell_footprint
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint
+}
+
 # In a rebuild on a new host with routability-driven placement (run
 # place-14a), the hold buffers left 38 to 43 APB, point output and
 # synchronizer cells in the south-west corner that the default legalization

@@ -29,10 +29,15 @@ puts "Non-default rule taken off $ndr_nets clock nets"
 # gate that the router's pin access no longer knew, with and without buffer
 # removal, and without any repair the long routes left 3 ns transitions
 # (run route-10). Hold stays as the clock tree stage repaired it.
+source $::env(HOWLITE_FLOW)/rebuffer_chains.tcl
 if {[info commands ::orfs_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::orfs_repair_timing_helper
   proc ::repair_timing_helper {args} {
     ::orfs_repair_timing_helper -setup {*}$args
+    if {[remove_rebuffer_chains]} {
+      estimate_parasitics -global_routing
+      repair_timing -setup -skip_buffering -repair_tns 100 -match_cell_footprint
+    }
   }
 }
 

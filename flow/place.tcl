@@ -14,40 +14,8 @@ repair_timing_helper -setup
 # Rebuffer chains
 # ----------------------------------------------------------------------------
 
-# repair_timing can string dozens of single-fanout rebuffer cells along a
-# path and then fail on it. Such chains are removed and the repair runs once
-# more by sizing alone. remove_buffers with no names strips every buffer, so
-# it is called only with a list.
-set in_chain [dict create]
-set rebuffers [get_cells *rebuffer*]
-foreach cell $rebuffers {
-  set inst [sta::sta_to_db_inst $cell]
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  if {[llength $loads] == 1 && [string match *rebuffer* [[lindex $loads 0] getName]]} {
-    dict set in_chain [$inst getName] 1
-    dict set in_chain [[lindex $loads 0] getName] 1
-  }
-}
-
-# remove_buffers takes timing objects, since the database names carry escapes
-set chained {}
-foreach cell $rebuffers {
-  if {[dict exists $in_chain [[sta::sta_to_db_inst $cell] getName]]} {
-    lappend chained $cell
-  }
-}
-puts "Rebuffer chain cells [llength $chained]"
-if {[llength $chained]} {
-  remove_buffers {*}$chained
+source $::env(HOWLITE_FLOW)/rebuffer_chains.tcl
+if {[remove_rebuffer_chains]} {
   estimate_parasitics -placement
 
   # The removed chains leave long wires on weak drivers, which are buffered
