@@ -40,7 +40,7 @@ INPUTS_cts       = $(WORK)/place.odb flow/config.mk flow/cts.mk \
                    constraints/func.sdc flow/cts_prepare.tcl \
                    flow/cts_sram_clock.tcl flow/cts.tcl
 INPUTS_route     = $(WORK)/cts.odb flow/config.mk flow/route.mk \
-                   flow/global_route.tcl flow/detail_route.tcl
+                   flow/global_route.tcl flow/global_route_repair.tcl flow/detail_route.tcl
 INPUTS_eco_repair = $(WORK)/route.odb constraints/func.sdc flow/extract.tcl flow/eco_repair.tcl \
                     flow/eco_corners.tcl flow/set_rc.tcl
 INPUTS_eco       = $(WORK)/eco_repair.odb $(WORK)/eco_nets.txt constraints/func.sdc \

@@ -83,9 +83,9 @@ if {$::env(REROUTE) eq "full"} {
   # flow/global_route.tcl set these capacities there; the clock nets'
   # non-default rule was taken off in that stage and stays off.
   set_global_routing_layer_adjustment Metal2 0.35
-  set_global_routing_layer_adjustment Metal3 0.3
+  set_global_routing_layer_adjustment Metal3 0.2
   set_global_routing_layer_adjustment Metal4 0.1
-  set_global_routing_layer_adjustment Metal5 0.1
+  set_global_routing_layer_adjustment Metal5 0.05
   set ndr_nets 0
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {

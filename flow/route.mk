@@ -2,7 +2,12 @@
 # route.mk  Global and detailed routing settings
 # ============================================================================
 
-export PRE_GLOBAL_ROUTE_TCL = $(HOWLITE_FLOW)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(HOWLITE_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOWLITE_FLOW)/global_route_repair.tcl
+
+# Repair at this stage runs in the POST hook, followed by a global routing
+# of every net, in place of the platform's incremental routes.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(HOWLITE_FLOW)/detail_route.tcl
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
