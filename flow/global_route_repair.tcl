@@ -27,6 +27,12 @@ check_placement -verbose
 # Global routing of every net
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
   -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+
+# Diodes and layer jumpers, legalized by the repair itself
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
 

@@ -8,6 +8,11 @@ export POST_GLOBAL_ROUTE_TCL = $(HOWLITE_FLOW)/global_route_repair.tcl
 # Repair at this stage runs in the POST hook, followed by a global routing
 # of every net, in place of the platform's incremental routes.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Antenna repair after global routing moves into the same hook, after the
+# last global route: the platform's, ahead of the hook, left the estimator
+# inconsistent for the repair (EST-0104 in run 20).
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export PRE_DETAIL_ROUTE_TCL = $(HOWLITE_FLOW)/detail_route.tcl
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
