@@ -28,10 +28,9 @@ check_placement -verbose
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
   -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
-# Diodes and layer jumpers, legalized by the repair itself
-repair_antennas -iterations 5
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+# Antennas wait for the ECO round, whose fresh global routing repairs them.
+# Repaired here, after the setup repair, the diodes' incremental routes
+# stopped with GRT-0232 (run 20).
 
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide

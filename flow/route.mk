@@ -9,9 +9,9 @@ export POST_GLOBAL_ROUTE_TCL = $(HOWLITE_FLOW)/global_route_repair.tcl
 # of every net, in place of the platform's incremental routes.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Antenna repair after global routing moves into the same hook, after the
-# last global route: the platform's, ahead of the hook, left the estimator
-# inconsistent for the repair (EST-0104 in run 20).
+# No antenna repair after global routing. The platform's, ahead of the
+# hook, left the estimator inconsistent for the repair (EST-0104 in run
+# 20); the ECO round repairs antennas after its own global routing.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export PRE_DETAIL_ROUTE_TCL = $(HOWLITE_FLOW)/detail_route.tcl
 
