@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 ==============================================
-Runs 18 and 19 and the legalization trials
+Runs 18 to 20 and the legalization trials
 ==============================================
 
 1 Runs
@@ -98,7 +98,37 @@ ECO round does, on run 19's clock tree database: repair took the slack
 from -1.63 to -0.21 ns, and the locked legalization moved the 548 changed
 cells by up to 213 um, which left -2.87 ns. It was not taken.
 
-5 Not run
+5 Placement padding
+===================
+
+Two placements from run 19's floorplan gave every cell padding in global
+placement, to leave free sites in the window and lane region. With one
+site each side (run place-20a) the placer's utilization rose from 72% to
+92% of the free area (target density raised to 0.93), the placed slack
+fell to -1.08 ns (TNS -70.8 ns) against run 19's -0.68 ns, and the clock
+tree stage's first legalization still moved cells by 101 um; it was
+stopped there. With two sites (run place-20b) global placement stopped
+at once (GPL-0301, utilization 110.6%). Padding was not taken.
+
+6 Run 20
+========
+
+Run 20 continues run 19's placement and clock tree in its build folder
+with the new global route stage (commits b857296 to 6baa4e8); it is not a
+rebuild from an empty folder. Its first global route had no overflow
+and -3.06 ns on the estimate. Two attempts stopped:
+
+- the platform's antenna repair ahead of the repair hook (118 diodes,
+  109 jumpers) left the estimator inconsistent, and the hook's first
+  repair stopped with EST-0104;
+- with the antenna repair moved after the hook's global routing, the
+  repair reached -0.088 ns, legalization moved cells by up to 89.2 um,
+  the second global route had no overflow, and the diodes' incremental
+  routes then stopped with GRT-0232 (routing congestion too high).
+
+The global route stage now leaves antennas to the ECO round.
+
+7 Not run
 =========
 
 Neither run reached detailed routing, the ECO round or sign-off, so the

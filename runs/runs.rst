@@ -42,6 +42,19 @@ eco-15    d21cf1e 12    eco   -0.87(13) not read 0.05(13)  0        0       not 
 sign-15   d21cf1e 12    final -3.741    -299.2   -0.07(12) 0        0 (7)   not read
 eco-16    e83dcd5 12    eco   -0.60(13) not read 0.05(13)  0        0       not read
 sign-16   e83dcd5 12    final -1.203    -190.9   -0.09(12) 0        0 (7)   not read
+place-17a (14)    12    place -0.50     -16.0    not run   not run  not run 1.749
+place-17b (14)    12    place stopped   stopped  not run   not run  not run not read
+place-17c (14)    12    place stopped   stopped  not run   not run  not run not read
+eco-17t   (14)    12    eco   -0.32(15) -89.2    0.08(15)  not run  not run not read
+run-18    88525f3 12    place -0.50     -16.3    not run   not run  not run 1.785
+run-18    88525f3 12    cts   -3.06     -447.9   0.05 (3)  not run  not run 1.890
+run-18    88525f3 12    grt   -0.34(16) -98.5    not read  0        not run not read
+run-19    353a397 12    place -0.68     -34.1    not run   not run  not run 1.784
+run-19    353a397 12    cts   -1.63     -293.9   0.05 (3)  not run  not run 1.892
+run-19    353a397 12    grt   stopped   stopped  stopped   31       not run not read
+grt-19t   (14)    12    grt   -2.41 (4) -355.9   not read  8        not run not read
+place-20a (14)    12    place -1.08     -70.8    not run   not run  not run 1.789
+place-20b (14)    12    place stopped   stopped  not run   not run  not run not read
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -90,6 +103,18 @@ run place-14e's routed database (hold at the fast corner); the overflow
 and DRC columns are those of the round's full reroute, which ended with
 no router marker.
 
+(14) Variants in build folders of their own, not committed; the records
+``cal-17.rst`` and ``run-18.rst`` give each change. Timing on the
+estimate fitted to sign-off's extraction (``flow/set_rc.tcl``), except
+place-17a, which took the fit without its timing factors.
+
+(15) Slack estimates after the ECO repair on run place-14e's routed
+database with the extraction as sign-off makes it (hold at the three
+corners); not rerouted.
+
+(16) The repair's own figure on the global-route estimate; the
+incremental global route after it did not end and was stopped.
+
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst
 paths, and run place-07 is the first to meet both the placement slack
@@ -106,7 +131,9 @@ covers place-02), ``place-04-window-clusters.rst``,
 to place-14e, the rebuild on a new host and placement without the
 routability mode), ``eco-14.rst`` (the ECO round split in repair and
 reroute), ``eco-15.rst`` (runs eco-15 and eco-16 with a full reroute,
-and the whole sign-off runs signoff-14e, signoff-15 and signoff-16) and
+and the whole sign-off runs signoff-14e, signoff-15 and signoff-16),
+``cal-17.rst`` (the wire estimate fitted to sign-off, placement and ECO
+trials), ``run-18.rst`` (runs 18 to 20 and the legalization trials) and
 ``function.rst`` for the function checks. The layout picture
 ``place.png`` is that of run place-07, and ``route.png`` that of the
 final database of run signoff-16 (``flow/layout_image.tcl``, scaled to

@@ -13,27 +13,30 @@ standard-cell flops.
 
 RTL freeze is declared at commit `4a6d189`; the RTL last changed in
 commit `02973b7`. The frozen outline is a die of 2,165.280 x 1,353.240 um
-(2.930 mm2) with a core of 2,145.120 x 1,330.560 um. The routed figures
-below come from `make final` of commit `e83dcd5` (placement of run
-place-14e, ECO round eco-16) and the whole `signoff run` on it (run
-signoff-16, both modes, slow, typical and fast corners), unless a row
-names another run. The function figures come from commit `2d7262e`. The
-project's CI passed on the last landing (commit `583406e`, 720 s);
-`.ci/run` passed 7 of 7 steps in a clean clone with an empty HOME at commit
-`e83dcd5`. The design is **not signed off**: run signoff-16 ends
-SIGNOFF OPEN, with setup, hold, slew, load, antenna and clock-slew misses
-listed in `signoff/pending`.
+(2.930 mm2) with a core of 2,145.120 x 1,330.560 um, a goal of the locked
+limits. The routed sign-off figures below come from `make final` of commit
+`e83dcd5` (placement of run place-14e, ECO round eco-16) and the whole
+`signoff run` on it (run signoff-16, both modes, slow, typical and fast
+corners), the last whole sign-off run, unless a row names another run.
+The function figures come from commit `2d7262e`, the mutant figures from
+commit `5ec8531`. The flow has since been recalibrated against sign-off
+(runs cal-17 to 20, section Status); run 20, from commit `6baa4e8`, has
+not yet had a whole sign-off run. `.ci/run` passed 10 of 10 steps in a
+clean clone with an empty HOME at commit `5ec8531`. The design is **not
+signed off**: run signoff-16 ends SIGNOFF OPEN, with setup, hold, slew,
+load, antenna and clock-slew misses listed in `signoff/pending`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, slow corner, OCV 5% | 7.407 ns | WNS -1.203 ns, 449 endpoints, TNS -190.9 ns (-2.141 ns on the same placement without the ECO) | runs signoff-16, signoff-14e |
 | Hold, all corners, both modes | 0 ns | -0.086 ns fast (2 endpoints), -0.024 ns typical (1), slow met | run signoff-16 |
-| Placement slack | -0.37 ns | -0.12 ns (-0.074 ns on the earlier host) | runs place-14e, place-07 |
+| Placement slack | -0.37 ns | -0.68 ns on the estimate fitted to sign-off (-0.50 ns in run 18; -0.12 ns in run place-14e on the platform's estimate, which was 1.5 ns optimistic) | runs 19, 18, place-14e |
+| Global-route estimate against sign-off, 100 worst endpoints | within 0.3 ns | mean +0.055 ns, 91 of 100 within 0.3 ns, worst -0.412 ns (on the calibration layout itself) | `make estimate-check`, run cal-17 |
 | Row pair rate, sustained workload | 600 cycles | 546 cycles (WINDOW_DEPTH 12) | bench `workload` |
 | Row pair rate, 400 invalid columns | 600 cycles | 580 cycles | bench `invalid` |
 | Row pair rate, depths 12 / 16 / 24 | 600 cycles | 546 / 544 / 542 | `tests/depth_sweep.sh` |
 | Points bit-exact against the model | all runs | 11 of 11 runs, RTL and final netlist | bench, run signoff-16 (gatesim) |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only mutants`, commit `2d7262e` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (one more proved equivalent) | `signoff --only bench,mutants`, commit `5ec8531` |
 | Line and branch coverage | 90% | 100% lines, 99.7% branches | `signoff --only coverage`, commit `2d7262e` |
 | Synthesized cells | about 31,000 planned, 62,000 ceiling | 58,288 with SRAMs and abc buffers; signoff's size check passes | `tests/check_cells.sh`, run signoff-16 |
 | Window flop to comparator | 250 um | 67.3 um routed | `flow/window_distance.tcl`, run signoff-16 layout |
@@ -58,44 +61,59 @@ listed in `signoff/pending`.
 Closed: the specification, the reference model, the full RTL, the
 testbench with all eleven runs bit-exact on the RTL and on the routed
 netlist, mutants and coverage, the throughput at window depths 12, 16
-and 24, and a placed database that meets the placement slack target and
-the window distance (runs place-07, place-14e). Scan on every flop in
-eight chains, the clock trees with the SRAM clock pins planned early,
-routing without overflow or router marker, the ECO round (repair on the
-extracted routed database, then a reroute of the whole design), fill,
-GDS and the whole `signoff run` in both modes (run signoff-16), in which
-placement, macros, grid, routing, power, IR drop, DRC, LVS, crossings,
-equivalence, gate-level simulation, the goals and the constraint checks
-pass. RTL freeze, with the frozen outline. `runs/signoff.csv`, written by
-`make signoff SIGNOFF_ARGS=--record` (the sign-off command's own record), holds the
-figures of run signoff-16.
+and 24, scan on every flop in eight chains, the clock trees with the SRAM
+clock pins planned early, routing without overflow or router marker, the
+ECO round, fill, GDS and the whole `signoff run` in both modes (run
+signoff-16), in which placement, macros, grid, routing, power, IR drop,
+DRC, LVS, crossings, equivalence, gate-level simulation, the goals and the
+constraint checks pass. RTL freeze, with the frozen outline.
+`runs/signoff.csv`, written by `make signoff SIGNOFF_ARGS=--record` (the
+sign-off command's own record), holds the figures of run signoff-16.
+
+Closed since then, without a whole sign-off run on them yet:
+
+- the pin-order file `flow/howlite.pins`, generated from the RTL port list
+  by `flow/gen_pin_order.py`, read by the pin placement and compared pin by
+  pin by the floorplan check;
+- `make views`: Liberty at the slow, typical and fast corners from
+  sign-off's own extraction, one corner a session, the LEF abstract with
+  the supply pins on the TopMetal1 straps, SPEF and SDC per corner and
+  mode, the netlist that sign-off proved equivalent, and
+  `tests/check_views.py`, which holds them and the pin-order file to the
+  same ports; the integration datasheet `doc/integration.rst`;
+- the wire estimate of placement, clock tree and global routing fitted to
+  sign-off's extraction (`flow/set_rc.tcl`, plan section 6.1, run cal-17),
+  sign-off's Liberty in the flow, the ECO's extraction as sign-off's, hold
+  at the typical corner in the ECO, test_mode repaired for slew in the
+  flow, the clock slew target in the clock tree stage, up to four antenna
+  rounds;
+- the window head check in the RTL bench, the CI flow step's faults (an
+  SDC command that matches nothing, an unconstrained output, an
+  overlapping and a turned SRAM, an unconnected supply) and a reading of
+  each surviving mutant.
 
 Open (each is a row of `signoff/pending`, or of the project's own
 targets there):
 
-- setup at the slow corner misses by 1.203 ns (449 endpoints) on the
-  lane result paths, whose long lane nets load small gates; hold misses
-  by 0.086 ns at the fast corner on two scan data pins;
-- 238 pins over the slew limit at the slow corner, led by the test_mode
-  net to the clock gates' test enables, 10 SRAM data outputs over their
-  load limit, 1 antenna net and 22 clock pins over the clock slew limit;
-- the cause of most of the setup gap is known and not yet fixed: the
-  flow's repairs before routing estimate 1.3 to 2 times less wire load
-  than the extraction, so the route stage reports a met design that
-  sign-off finds -2.1 ns short (`runs/eco-15.rst`, section 4); the ECO's
-  repair now scales its own estimate, the placement, clock tree and
-  global routing stages do not yet;
-- the register clock skew is 0.730 ns (slow corner, run signoff-16 layout) against the project's own 0.3 ns
-  target; three attempts have missed it, the last one holding the clock
-  gates beside their registers (run cts-13, not taken), and the late
-  tail is on register-tree branches that reach registers placed in the
-  north band and the spine;
-- every stage has run from the committed files on this host (synthesis
-  to routing in runs place-14a to place-14e, the ECO and finishing
-  stages in run eco-16), but not in one `make final` from an empty build
-  folder;
-- the synthesized size is about twice the planned 31,000 cells, which
-  the plan records as a corrected planned size.
+- setup at the slow corner misses by 1.203 ns (run signoff-16); with the
+  fitted estimate the placement stage now shows the miss (-0.68 ns in run
+  19 against its -0.37 ns target), and every repair after placement is
+  undone by legalization in the dense window and lane region, which moves
+  cells by 90 to 210 um (`runs/run-18.rst`); padding the cells in global
+  placement and locking unchanged cells during legalization were tried and
+  made it worse;
+- hold by 0.086 ns at the fast corner, slew, SRAM output load, one antenna
+  net and the clock slew, with the figures of run signoff-16;
+- the register clock skew is 0.730 ns (slow corner, run signoff-16
+  layout) against the project's own 0.3 ns target, three attempts missed;
+- no `make signoff` has yet run to its end from an empty build folder:
+  runs 18 and 19 started so and stopped in the clock tree and global route
+  stages (`runs/run-18.rst`); run 20 continues run 19's placement and
+  clock tree with the new global route stage;
+- timing-driven global placement stops in the placer with RSZ-2008 (runs
+  place-17b and place-17c), so it stays off;
+- the LEF and Liberty views are committed under `views/` at release, and
+  release 1.0 has not been made.
 
 Mutants that survive the bench are listed in the run record
 `runs/function.rst`.
@@ -128,22 +146,30 @@ The test command, which CI runs, is
     make ci
 
 It runs the model self-test, `signoff run --only lock,design,bench,coverage,mutants`,
-the depth sweep, the flow through placement, `signoff run --early` on the
-placed database, the floorplan and scan check, the cell count and the
-four-state simulation. `make final` builds the flow from synthesis to
-GDS, each stage saved and rerun only when the content of its inputs
-changes, with one ECO round between routing and the finishing steps
-(`make eco-repair`: clock fanout split, antenna diodes, slew, hold and
-setup repair on the routed database, extracted at sign-off's corner
-scaling; then `make eco`: every signal wire removed and the design routed
-again from a fresh global routing, with two antenna rounds); `make views`
-writes the hand-off views (GDS, LEF, Liberty for
-each corner, netlist, SPEF, SDC); `make signoff` runs the whole
-`signoff run` and then the project's own checks on the final database
-(floorplan and scan targets, window distance, clock latency and skew at
-each corner, scan shift, four-state simulation), each of which runs even
-when an earlier one fails. `build/` should be a
-link to a cache folder.
+the depth sweep, the RTL bench with the window head check, the pin-order
+file against the RTL, the flow through placement with its checks of
+constraints, macros and supplies, `signoff run --early` on the placed
+database, the floorplan and scan check, the cell count, the four-state
+simulation and every fault script under `tests/faults` but the views'
+(which needs a finished layout).
+
+`make final` builds the flow from synthesis to GDS, each stage saved and
+rerun only when the content of its inputs changes, with one ECO round
+between routing and the finishing steps (`make eco-repair`: clock fanout
+split, antenna diodes, slew, hold and setup repair on the routed database
+with sign-off's extraction at the slow, typical and fast corners; then
+`make eco`: every signal wire removed and the design routed again from a
+fresh global routing, with up to four antenna rounds). `make signoff` runs
+the whole `signoff run` and then the project's own checks on the final
+database (floorplan and scan targets, pin order, window distance, clock
+latency and skew at each corner, scan shift, four-state simulation), each
+of which runs even when an earlier one fails. After it, `make views`
+writes the hand-off views from sign-off's extraction and checks their
+ports, and `make estimate-check` compares the global-route estimate with
+sign-off's extraction on the 100 worst endpoints. A release is
+`make signoff`, `make views`, the LEF and Liberty copied to `views/` and
+committed, then `signoff run signoff/howlite.toml --release`. `build/`
+should be a link to a cache folder.
 
 The block has one level, so the flat timing across a hierarchy that the
 requirements ask of a partitioned design does not apply.
