@@ -126,7 +126,17 @@ and -3.06 ns on the estimate. Two attempts stopped:
   the second global route had no overflow, and the diodes' incremental
   routes then stopped with GRT-0232 (routing congestion too high).
 
-The global route stage now leaves antennas to the ECO round.
+The global route stage now leaves antennas to the ECO round. The third
+attempt (commit 6baa4e8) ended the stage at -1.55 ns on the estimate
+(TNS -126.5 ns), no overflow, 1.897 mm2 of cells, after the repair's own
+-0.088 ns and a legalization that moved cells by up to 89.2 um. Its
+detailed routing was running when this record was written, and it has
+had no ECO round or sign-off run.
+
+Sign-off's clock check on run place-14e's routed database (``signoff run
+-D layout=route --only clocks``) gives 27 clock pins over 150 ps, to
+421.8 ps at u_matcher/cons1_wdata[54]; the clock slew repair of the clock
+tree stage has not yet been judged by sign-off on a new layout.
 
 7 Not run
 =========

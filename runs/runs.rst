@@ -55,6 +55,7 @@ run-19    353a397 12    grt   stopped   stopped  stopped   31       not run not 
 grt-19t   (14)    12    grt   -2.41 (4) -355.9   not read  8        not run not read
 place-20a (14)    12    place -1.08     -70.8    not run   not run  not run 1.789
 place-20b (14)    12    place stopped   stopped  not run   not run  not run not read
+run-20    6baa4e8 12    grt   -1.55 (4) -126.5   not read  0        not run 1.897
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
