@@ -29,7 +29,8 @@ estimate_parasitics -placement
 # test_mode reaches every clock gate and reset bypass, and repair_design
 # skips a net held constant, so the case analysis is lifted for slew and
 # load repair only. Left free for timing repair, test_mode opens paths that
-# neither mode has (pready at -2.5 ns on the routed run eco-16 database).
+# neither mode has (presetn to pready at -3.37 ns on the routed run eco-17t
+# database).
 unset_case_analysis [get_ports test_mode]
 repair_design_helper
 set_case_analysis 0 [get_ports test_mode]
