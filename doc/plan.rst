@@ -186,8 +186,10 @@ Scan                        west   18
 =========================== ====== ============= ======== ========
 
 The 172 south pins follow the neighbours' bus order: left camera, then
-right camera, then points, bit 0 westmost. At a pin pitch of 4 um they
-take 688 um of the 1,940 um south edge, centred on the spine. Port
+right camera, then points, bit 0 westmost. The plan first put them at a
+4 um pitch, centred on the spine; the built floorplan spreads them evenly
+across the core's width, at 12.48 um from x = 16.32 to 2,148.96 um (Howlite-PME
+integration datasheet, section 1.4). Port
 budgets count from the mean clock arrival at the port registers. With
 the input delay of 3.0 ns, a stream input has 7.407 - 3.0 - 0.22 = 4.19 ns
 for the pin wire, the input buffer and the flop's setup.
