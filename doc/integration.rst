@@ -19,8 +19,9 @@ Howlite-PME implementation plan.
 
 Every figure in this datasheet comes from the final database of commit
 e83dcd5 (ECO round eco-16) and the whole sign-off run on it, run
-signoff-16, unless the text names another source. The block is not
-signed off yet (section 8.3).
+signoff-16, unless the text names another source. Release 1.0 (tag
+``v1.0``) delivers that database and the views written from it. The
+block is not signed off (section 8.3).
 
 1.1 Outline
 -----------
@@ -47,8 +48,9 @@ four tiers high (Howlite-PME implementation plan, section 7.2).
 The chip team receives the files listed below. The flow's view step
 writes them from the final database and sign-off's extraction, except
 the pin-order file, which is generated from the RTL port list. The LEF
-and the Liberty views are committed with the release, and the Liberty
-views are being rebuilt (section 4.3).
+and the slow and fast Liberty views of release 1.0 are committed under
+``views/``; the other files are written again by ``make views`` from the
+release database and are not committed (section 4.3).
 
 ========================= ============================================================
 File                      Contents
@@ -283,11 +285,45 @@ at the slow corner. The reset row gives the slack against the bound of
 4.3 Timing views
 ----------------
 
-The Liberty views are being rebuilt. The figures above are budgets and
-sign-off slack of run signoff-16, not timing arcs. The Liberty views of
-the release database will give the final arcs at the slow, typical and
-fast corners, and the chip's timing must use them. They leave the clock
-ports undriven, so that the chip's own clock driver is counted once.
+The Liberty views of release 1.0 were written by ``make views`` from the
+final database of run signoff-16 and sign-off's extraction of it, one
+corner a session, and checked against the netlist, the LEF and the
+pin-order file by ``tests/check_views.py``. The chip's timing must use
+them. Their arcs count from the clock pins, so they include the block's
+clock insertion delay, and they leave the clock ports undriven, so that
+the chip's own clock driver is counted once. The worst arc of each port
+group is given below, in ns; clock-to-output is at a load of 23.4 fF
+(the second point of the load table).
+
+========================== ======== ======== ========
+Arc                        slow     typical  fast
+========================== ======== ======== ========
+clk insertion, min / max   1.121 /  0.757 /  0.551 /
+                           2.351    1.637    1.203
+pclk insertion, min / max  0.685 /  0.437 /  0.303 /
+                           0.854    0.552    0.378
+Camera inputs, setup       0.743    0.303    0.083
+Camera inputs, hold        1.301    0.885    0.660
+m_point_tready, setup      1.831    0.996    0.538
+m_point_tready, hold       0.633    0.501    0.433
+APB inputs, setup          3.269    1.932    1.190
+APB inputs, hold           0.229    0.153    0.119
+scan_in, setup             0.116    0.016    -0.027
+scan_in, hold              1.258    0.872    0.652
+Camera tready, clock to Q  3.061    1.940    1.326
+Point outputs, clock to Q  3.104    2.007    1.383
+APB outputs, clock to Q    2.679    1.656    1.074
+scan_out, clock to Q       3.660    2.352    1.631
+========================== ======== ======== ========
+
+The hold arcs of the camera inputs and scan_in exceed 0.65 ns at every
+corner because the block's registers are clocked one insertion delay
+after the pin: a chip that clocks its own launching registers from the
+same root without that delay must delay the data or balance the clocks
+(section 4.1 gives the budgets against the mean arrival instead). The
+figures are the worst table values of each group as the view files
+give them, not the result of a timing run; the typical view is not
+committed and is written by ``make views``.
 
 5 Resets
 ========
