@@ -11,8 +11,8 @@ Howlite-PME design review
 
 The plan was reviewed from the requirements and the plan alone, by
 working concrete cases through it. A second reading of the plan added
-DR-14 to DR-17, and DR-18 and DR-19 record the changes that the first
-placement and clock tree runs called for. Each finding below gives the failing case, its severity,
+DR-14 to DR-17, and DR-18 to DR-20 record the changes that the
+placement, clock tree and global route runs called for. Each finding below gives the failing case, its severity,
 the fix now in the specification or the reason for none, and the test or
 run that covers it. Bench runs are named by their plusarg (``+test=``).
 In the cases, phase rows rise 48 LSB per column, and a right column c
@@ -183,3 +183,23 @@ has the phase of left column c + d.
        which the fetch credit keeps free, and the push decision only
        marks the entry used. The gate enable comes from two flops.
      - every bench run; runs place-06 and cts-07
+   * - DR-20
+     - Clock tree and global route stages of run 21: the lane target load
+       took the take decision to the target FIFO's read multiplexer at
+       the west core edge and back 1.2 mm to the lane target registers,
+       and missed setup by 1.52 ns after the clock tree.
+     - serious
+     - The lanes load from head registers that hold the FIFO entry at
+       the read pointer. The next head is selected by the pop and the
+       pass start among three candidates built from the registered
+       pointers, each bypassed by a word pushed into its entry. Function,
+       latency and row-pair cycles are unchanged. The change was reviewed
+       by an engineer who had no part in it, in two rounds: an induction
+       proof that the head equals the entry at the read pointer outside
+       reset (seen to fail with any one bypass removed) and the bench
+       with a checker in every cycle passed. Giving the pop priority
+       over the pass start (proved never to coincide) and dropping the
+       entry-0 bypass (never used, since no push meets a pass start)
+       were proposed and not yet made.
+     - every bench run; ``tests/depth_sweep.sh``; run 23
+       (``runs/run-21.rst``, section 5)

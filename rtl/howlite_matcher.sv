@@ -128,6 +128,15 @@ module howlite_matcher #(
   logic [3:0]  target_landed_active;
   logic        target_push;
   logic        target_pop;
+  logic [TARGET_INDEX_WIDTH-1:0]      target_read_step;
+  logic [63:0] target_stay;
+  logic [63:0] target_step;
+  logic [63:0] target_first;
+  logic [3:0]  target_stay_active;
+  logic [3:0]  target_step_active;
+  logic [3:0]  target_first_active;
+  logic [63:0] target_head;
+  logic [3:0]  target_head_active;
 
   logic        group_valid;
   logic [7:0]  group_index;
@@ -422,6 +431,48 @@ module howlite_matcher #(
     end
   end
 
+  // FIFO head
+  // The lanes load from registers that hold the entry at the read pointer.
+  // Their three candidates come from the registered pointers, so the late
+  // pop and pass start only drive the select in front of the registers. A
+  // word pushed into a candidate's entry bypasses the FIFO.
+  assign target_read_step = (target_read == TARGET_INDEX_WIDTH'(TARGET_FIFO_DEPTH - 1))
+                          ? '0 : target_read + 1'b1;
+
+  always_comb begin
+    target_stay         = target_fifo[target_read];
+    target_stay_active  = target_fifo_active[target_read];
+    target_step         = target_fifo[target_read_step];
+    target_step_active  = target_fifo_active[target_read_step];
+    target_first        = target_fifo[0];
+    target_first_active = target_fifo_active[0];
+    if (target_push && target_write == target_read) begin
+      target_stay        = target_landed;
+      target_stay_active = target_landed_active;
+    end
+    if (target_push && target_write == target_read_step) begin
+      target_step        = target_landed;
+      target_step_active = target_landed_active;
+    end
+    if (target_push && target_write == '0) begin
+      target_first        = target_landed;
+      target_first_active = target_landed_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      target_head        <= target_first;
+      target_head_active <= target_first_active;
+    end else if (target_pop) begin
+      target_head        <= target_step;
+      target_head_active <= target_step_active;
+    end else begin
+      target_head        <= target_stay;
+      target_head_active <= target_stay_active;
+    end
+  end
+
   // ==========================================================================
   // Groups
   // ==========================================================================
@@ -516,8 +567,8 @@ module howlite_matcher #(
       .rst_n              (rst_n),
       .test_mode          (test_mode),
       .load               (group_load),
-      .load_target        (target_fifo[target_read][16 * lane +: 16]),
-      .load_active        (~ended & target_fifo_active[target_read][lane]),
+      .load_target        (target_head[16 * lane +: 16]),
+      .load_active        (~ended & target_head_active[lane]),
       .result_taken       (capture_valid),
       .exhausted          (exhausted),
       .entry_phase        (entry_phase),
