@@ -56,6 +56,14 @@ grt-19t   (14)    12    grt   -2.41 (4) -355.9   not read  8        not run not 
 place-20a (14)    12    place -1.08     -70.8    not run   not run  not run 1.789
 place-20b (14)    12    place stopped   stopped  not run   not run  not run not read
 run-20    6baa4e8 12    grt   -1.55 (4) -126.5   not read  0        not run 1.897
+run-21    e990818 12    place -0.68     -30.1    not run   not run  not run 1.787
+run-21    e990818 12    cts   -1.52     -278.1   0.04 (3)  not run  not run 1.894
+run-21    e990818 12    grt   -1.08 (4) -126.8   -1.24 (4) 0        not run 1.900
+run-22    (17)    12    cts   -1.35     -178.4   not read  not run  not run 1.901
+run-22    (17)    12    grt   stopped   stopped  stopped   52       not run not read
+run-23    (18)    12    place -0.85     -36.9    not run   not run  not run 1.798
+run-23    (18)    12    cts   -1.78     -192.9   not read  not run  not run 1.902
+run-23    (18)    12    grt   -0.76 (4) -25.0    -0.47 (4) 0        not run 1.909
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -116,6 +124,16 @@ corners); not rerouted.
 (16) The repair's own figure on the global-route estimate; the
 incremental global route after it did not end and was stopped.
 
+(17) Run 21's placement continued with two sizing rounds after each
+legalization of the clock tree and global route stages, at 6 threads, in
+a build folder of its own, not committed (``run-21.rst``, section 3).
+Hold in run 21's global route row is the fast corner on the global-route
+estimate, before the ECO round's hold repair.
+
+(18) The target FIFO head registers (design review finding DR-20) from
+an empty build folder of their own at 6 threads, through the global
+route stage (``run-21.rst``, section 5).
+
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst
 paths, and run place-07 is the first to meet both the placement slack
@@ -134,8 +152,10 @@ routability mode), ``eco-14.rst`` (the ECO round split in repair and
 reroute), ``eco-15.rst`` (runs eco-15 and eco-16 with a full reroute,
 and the whole sign-off runs signoff-14e, signoff-15 and signoff-16),
 ``cal-17.rst`` (the wire estimate fitted to sign-off, placement and ECO
-trials), ``run-18.rst`` (runs 18 to 20 and the legalization trials) and
+trials), ``run-18.rst`` (runs 18 to 20 and the legalization trials),
+``run-21.rst`` (the clean rebuild run 21, runs 22 and 23 and more
+legalization trials), ``release-1.0.rst`` (the release record) and
 ``function.rst`` for the function checks. The layout picture
 ``place.png`` is that of run place-07, and ``route.png`` that of the
-final database of run signoff-16 (``flow/layout_image.tcl``, scaled to
+final database of run signoff-16, the release 1.0 layout (``flow/layout_image.tcl``, scaled to
 1,000 pixels and 64 colours with ImageMagick's ``convert``).

@@ -9,28 +9,42 @@ depth point (Z = fB/d) for every left pixel on a 96-bit AXI4-Stream
 output. It holds eight 256x64 SRAMs and one search window of
 standard-cell flops.
 
-![Routed layout, run place-14e](runs/route.png)
+![Routed layout of release 1.0, the final database of run signoff-16](runs/route.png)
 
-RTL freeze is declared at commit `4a6d189`; the RTL last changed in
-commit `02973b7`. The frozen outline is a die of 2,165.280 x 1,353.240 um
+RTL freeze is declared at commit `4a6d189`. Since release 1.0 the RTL
+has one change, the target FIFO's head registers (design review finding
+DR-20, run 23), made for the setup miss and judged at the global route
+stage only; release 1.0 and run signoff-16 have the RTL of commit
+`02973b7`. The frozen outline is a die of 2,165.280 x 1,353.240 um
 (2.930 mm2) with a core of 2,145.120 x 1,330.560 um, a goal of the locked
-limits. The routed sign-off figures below come from `make final` of commit
-`e83dcd5` (placement of run place-14e, ECO round eco-16) and the whole
-`signoff run` on it (run signoff-16, both modes, slow, typical and fast
-corners), the last whole sign-off run, unless a row names another run.
-The function figures come from commit `2d7262e`, the mutant figures from
-commit `5ec8531`. The flow has since been recalibrated against sign-off
-(runs cal-17 to 20, section Status); run 20, from commit `6baa4e8`, has
-not yet had a whole sign-off run. `.ci/run` passed 10 of 10 steps in a
-clean clone with an empty HOME at commit `5ec8531`. The design is **not
-signed off**: run signoff-16 ends SIGNOFF OPEN, with setup, hold, slew,
-load, antenna and clock-slew misses listed in `signoff/pending`.
+limits.
+
+**Release 1.0** is commit `70257fc` (tag `v1.0`). It delivers the final
+database of `make final` of commit `e83dcd5` (placement of run place-14e,
+ECO round eco-16), the best routed database so far and the only one with
+a whole sign-off run (run signoff-16), with the LEF and the slow and fast
+Liberty views that `make views` wrote from it, committed under `views/`.
+The release sign-off run (`signoff run signoff/howlite.toml --release`,
+run release-1.0) ends SIGNOFF FAIL, not signed off: antenna, slack,
+clocks and electrical fail as the open items they are, and the committed
+views and the recorded figures pass (`runs/release-1.0.rst`). The
+design is **not signed off**: run signoff-16 ends SIGNOFF OPEN, with
+setup, hold, slew, load, antenna and clock-slew misses listed in
+`signoff/pending`. Release 1.0 was not built from an empty build folder:
+the flow has been recalibrated since `e83dcd5`, and the first clean
+rebuild through routing (run 21, `make signoff` of commit `e990818` in a
+fresh clone) had not finished when this was written (section Status).
+
+The figures below come from run signoff-16 unless a row names another
+run. The function figures come from commit `2d7262e`, the mutant figures
+from commit `5ec8531`. `.ci/run` passed 10 of 10 steps in a clean clone
+with an empty HOME at commit `420b0c2`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, slow corner, OCV 5% | 7.407 ns | WNS -1.203 ns, 449 endpoints, TNS -190.9 ns (-2.141 ns on the same placement without the ECO) | runs signoff-16, signoff-14e |
 | Hold, all corners, both modes | 0 ns | -0.086 ns fast (2 endpoints), -0.024 ns typical (1), slow met | run signoff-16 |
-| Placement slack | -0.37 ns | -0.68 ns on the estimate fitted to sign-off (-0.50 ns in run 18; -0.12 ns in run place-14e on the platform's estimate, which was 1.5 ns optimistic) | runs 19, 18, place-14e |
+| Placement slack | -0.37 ns | -0.68 ns on the estimate fitted to sign-off (runs 19 and 21; -0.50 ns in run 18; -0.12 ns in run place-14e on the platform's estimate, which was 1.5 ns optimistic) | runs 21, 19, 18, place-14e |
 | Global-route estimate against sign-off, 100 worst endpoints | within 0.3 ns | mean +0.055 ns, 91 of 100 within 0.3 ns, worst -0.412 ns (on the calibration layout itself) | `make estimate-check`, run cal-17 |
 | Row pair rate, sustained workload | 600 cycles | 546 cycles (WINDOW_DEPTH 12) | bench `workload` |
 | Row pair rate, 400 invalid columns | 600 cycles | 580 cycles | bench `invalid` |
@@ -80,7 +94,9 @@ Closed since then, without a whole sign-off run on them yet:
   the supply pins on the TopMetal1 straps, SPEF and SDC per corner and
   mode, the netlist that sign-off proved equivalent, and
   `tests/check_views.py`, which holds them and the pin-order file to the
-  same ports; the integration datasheet `doc/integration.rst`;
+  same ports; the LEF and the slow and fast Liberty of release 1.0 are
+  committed under `views/` and listed as `[[rebuilt]]` views; the
+  integration datasheet `doc/integration.rst`;
 - the wire estimate of placement, clock tree and global routing fitted to
   sign-off's extraction (`flow/set_rc.tcl`, plan section 6.1, run cal-17),
   sign-off's Liberty in the flow, the ECO's extraction as sign-off's, hold
@@ -95,25 +111,39 @@ Closed since then, without a whole sign-off run on them yet:
 Open (each is a row of `signoff/pending`, or of the project's own
 targets there):
 
-- setup at the slow corner misses by 1.203 ns (run signoff-16); with the
-  fitted estimate the placement stage now shows the miss (-0.68 ns in run
-  19 against its -0.37 ns target), and every repair after placement is
-  undone by legalization in the dense window and lane region, which moves
-  cells by 90 to 210 um (`runs/run-18.rst`); padding the cells in global
-  placement and locking unchanged cells during legalization were tried and
-  made it worse;
+- setup at the slow corner misses by 1.203 ns (run signoff-16). With the
+  fitted estimate, the placement stage shows the miss (-0.68 ns in runs 19
+  and 21 against its -0.37 ns target), and each later repair is undone by
+  legalization in the full bins of the window and lane region, which moves
+  cells by 90 to 140 um: in run 21 the clock tree repair reached -0.84 ns
+  and read -1.52 ns once legalized, and the global route repair reached
+  -0.31 ns and read -1.08 ns (`runs/run-21.rst`). Padding the region's
+  cells, locking unchanged cells, repeating the repair and sizing rounds
+  after legalization were tried and none closed the gap. The worst path
+  crosses the core twice, from the lanes to the matcher's target FIFO at
+  the west core edge and back to the lane target registers at x = 1,353
+  um (`runs/run-21.rst`, section 4). The FIFO's head is now registered
+  (DR-20): in run 23 the global route stage reads -0.76 ns and TNS
+  -25.0 ns against run 21's -1.08 ns and -126.8 ns, with the lane
+  interpolation divider as the worst path, while placement (-0.85 ns) and
+  the clock tree stage (-1.78 ns) read worse; the change has had no
+  routing or sign-off run yet;
 - hold by 0.086 ns at the fast corner, slew, SRAM output load, one antenna
   net and the clock slew, with the figures of run signoff-16;
 - the register clock skew is 0.730 ns (slow corner, run signoff-16
   layout) against the project's own 0.3 ns target, three attempts missed;
 - no `make signoff` has yet run to its end from an empty build folder:
-  runs 18 and 19 started so and stopped in the clock tree and global route
-  stages (`runs/run-18.rst`); run 20 continues run 19's placement and
-  clock tree with the new global route stage;
+  run 21 (`make signoff` of commit `e990818` in a fresh clone, 8 threads)
+  passed synthesis, placement, the clock tree and global routing (no
+  overflow, -1.08 ns on the global-route estimate) and was in detailed
+  routing (3,496 markers after ten iterations) when this was written; its
+  figures are in `runs/run-21.rst`. It builds the RTL before DR-20;
 - timing-driven global placement stops in the placer with RSZ-2008 (runs
   place-17b and place-17c), so it stays off;
-- the LEF and Liberty views are committed under `views/` at release, and
-  release 1.0 has not been made.
+- release 1.0 is the layout of run signoff-16, built by the flow of
+  commit `e83dcd5`; the views committed with it are that layout's, so a
+  rebuild by the present flow writes other views, and the `[[rebuilt]]`
+  check then fails until a new release commits them.
 
 Mutants that survive the bench are listed in the run record
 `runs/function.rst`.
