@@ -38,9 +38,10 @@ cause of the hold figure was not read.
 
 Detailed routing started at 15:41 and converged slowly: 47,995 markers
 after the first iteration, then 30,280, 28,245, 12,518, 9,243, 6,890,
-5,785, 4,906, 4,215 and 3,496 after the tenth, about 13 minutes an
-iteration (run eco-16's reroute of the place-14e layout ended in 13
-iterations). It was in its eleventh iteration when this record was written,
+5,785, 4,906, 4,215, 3,496 and 1,964 after the eleventh, about 13
+minutes an iteration (run eco-16's reroute of the place-14e layout ended
+in 13 iterations). It was in its twelfth iteration when this record was
+written,
 so the ECO round, the finishing steps and the sign-off run of run 21
 had not started.
 

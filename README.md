@@ -38,7 +38,7 @@ fresh clone) had not finished when this was written (section Status).
 The figures below come from run signoff-16 unless a row names another
 run. The function figures come from commit `2d7262e`, the mutant figures
 from commit `5ec8531`. `.ci/run` passed 10 of 10 steps in a clean clone
-with an empty HOME at commit `420b0c2`.
+with an empty HOME at commit `44340f1`, which has the RTL change of DR-20.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -136,7 +136,7 @@ targets there):
   run 21 (`make signoff` of commit `e990818` in a fresh clone, 8 threads)
   passed synthesis, placement, the clock tree and global routing (no
   overflow, -1.08 ns on the global-route estimate) and was in detailed
-  routing (3,496 markers after ten iterations) when this was written; its
+  routing (1,964 markers after eleven iterations) when this was written; its
   figures are in `runs/run-21.rst`. It builds the RTL before DR-20;
 - timing-driven global placement stops in the placer with RSZ-2008 (runs
   place-17b and place-17c), so it stays off;
