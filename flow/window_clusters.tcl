@@ -139,3 +139,67 @@ puts [format "Window clusters   %d" $cluster_count]
 puts [format "Clustered cells   %d" $cell_count]
 puts [format "Largest cluster   %d" $largest]
 puts [format "Wide flops        %d" [llength $wide_flops]]
+
+# ----------------------------------------------------------------------------
+# Lane result and target head registers with their input cones
+# ----------------------------------------------------------------------------
+
+# The placer pulls the lane capture registers and the target head registers
+# towards their loads, away from the read multiplexers and selects that
+# drive them, which then run the long wire inside the cycle. Each register
+# is clustered with the unclustered cells of its input cone, three levels
+# deep (runs 27 and 28).
+set result_pattern {^u_matcher/(g_lane\\\[[0-3]\\\]\.u_lane/result_(phase|shadow)_(low|high)|target_head)\\\[}
+set result_clusters 0
+set result_cells    0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || ![regexp $result_pattern [$inst getName]]} {
+    continue
+  }
+  if {[dict exists $taken [$inst getName]]} {
+    continue
+  }
+  set members [list $inst]
+  set frontier [list $inst]
+  for {set level 0} {$level < 3} {incr level} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        if {$cell eq $inst && [[$iterm getMTerm] getName] ne "D"} {
+          continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          set source [$driver getInst]
+          set master [[$source getMaster] getName]
+          if {[regexp {^sg13g2_(s?df|dl|lgcp|slgcp|tie|buf_16)} $master] || [dict exists $taken [$source getName]]} {
+            continue
+          }
+          if {[llength [[$driver getNet] getITerms]] > 9} {
+            continue
+          }
+          dict set taken [$source getName] 1
+          lappend members $source
+          lappend next $source
+        }
+      }
+    }
+    set frontier $next
+  }
+  dict set taken [$inst getName] 1
+  if {[llength $members] > 1} {
+    gpl::placement_cluster_cmd $members
+    incr result_clusters
+    incr result_cells [llength $members]
+  }
+}
+if {$result_clusters == 0} {
+  utl::error FLW 922 "no lane result or target head register found for clustering"
+}
+puts [format "Result clusters   %d" $result_clusters]
+puts [format "Result cells      %d" $result_cells]
