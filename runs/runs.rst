@@ -64,6 +64,21 @@ run-22    (17)    12    grt   stopped   stopped  stopped   52       not run not 
 run-23    (18)    12    place -0.85     -36.9    not run   not run  not run 1.798
 run-23    (18)    12    cts   -1.78     -192.9   not read  not run  not run 1.902
 run-23    (18)    12    grt   -0.76 (4) -25.0    -0.47 (4) 0        not run 1.909
+run-24    b880427 12    place -1.10     -61.5    not run   not run  not run 1.800
+run-24    b880427 12    cts   -2.39     -349.3   0.05 (3)  not run  not run 1.908
+run-24    b880427 12    grt   -0.93 (4) -104.5   -0.48 (4) 0        not run 1.918
+run-24    (20)    12    drt   stopped   stopped  stopped   0        3258    not read
+run-25    (19)    12    cts   -2.03     -398.7   0.05 (3)  not run  not run not read
+run-25    (19)    12    grt   stopped   stopped  stopped   6        not run not read
+run-26    (19)    12    place stopped   stopped  not run   not run  not run not read
+run-27    (19)    12    place -0.48     -36.5    not run   not run  not run 1.796
+run-27    (19)    12    cts   -1.05     -102.4   0.05 (3)  not run  not run 1.899
+run-28    (19)    12    place -0.63     -50.6    not run   not run  not run 1.794
+run-28    (19)    12    cts   -1.01     -104.9   not read  not run  not run 1.895
+run-28    (19)    12    grt   -1.21 (4) -18.2    -0.49 (4) 0        not run 1.902
+run-29    (19)    12    place -0.62     -49.6    not run   not run  not run 1.816
+run-29    (19)    12    cts   -0.97     -117.1   0.05 (3)  not run  not run 1.924
+run-29    (19)    12    grt   -3.75 (4) -125.7   -1.14 (4) 0        not run 1.930
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -133,6 +148,17 @@ estimate, before the ECO round's hold repair.
 (18) The target FIFO head registers (design review finding DR-20) from
 an empty build folder of their own at 6 threads, through the global
 route stage (``run-21.rst``, section 5).
+
+(19) Variants of commit b880427 in build folders of their own, not
+committed except where ``run-24.rst`` says so: run 25 moves clock loads
+off nets that cross an SRAM (from run 24's placement), run 26 turns on
+timing-driven global placement, runs 27 (4 threads) and 28 (8 threads)
+cluster the lane capture and target head registers with their input
+cones (committed after them), and run 29 adds the one-bit divider steps
+to run 28's change.
+
+(20) Commit b880427; router markers after the eighth iteration of
+detailed routing, where the run was stopped (``run-24.rst``).
 
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst

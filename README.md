@@ -13,8 +13,8 @@ standard-cell flops.
 
 RTL freeze is declared at commit `4a6d189`. Since release 1.0 the RTL
 has one change, the target FIFO's head registers (design review finding
-DR-20, run 23), made for the setup miss and judged at the global route
-stage only; release 1.0 and run signoff-16 have the RTL of commit
+DR-20, runs 23 and 24), made for the setup miss and judged at the global
+route stage only; release 1.0 and run signoff-16 have the RTL of commit
 `02973b7`. The frozen outline is a die of 2,165.280 x 1,353.240 um
 (2.930 mm2) with a core of 2,145.120 x 1,330.560 um, a goal of the locked
 limits.
@@ -31,9 +31,9 @@ views and the recorded figures pass (`runs/release-1.0.rst`). The
 design is **not signed off**: run signoff-16 ends SIGNOFF OPEN, with
 setup, hold, slew, load, antenna and clock-slew misses listed in
 `signoff/pending`. Release 1.0 was not built from an empty build folder:
-the flow has been recalibrated since `e83dcd5`, and the first clean
-rebuild through routing (run 21, `make signoff` of commit `e990818` in a
-fresh clone) had not finished when this was written (section Status).
+the flow has been recalibrated since `e83dcd5`, and the clean rebuilds
+since (runs 21 and 24, `make signoff` in fresh clones) were stopped in
+detailed routing (section Status).
 
 The figures below come from run signoff-16 unless a row names another
 run. The function figures come from commit `2d7262e`, the mutant figures
@@ -112,34 +112,38 @@ Open (each is a row of `signoff/pending`, or of the project's own
 targets there):
 
 - setup at the slow corner misses by 1.203 ns (run signoff-16). With the
-  fitted estimate, the placement stage shows the miss (-0.68 ns in runs 19
-  and 21 against its -0.37 ns target), and each later repair is undone by
-  legalization in the full bins of the window and lane region, which moves
-  cells by 90 to 140 um: in run 21 the clock tree repair reached -0.84 ns
-  and read -1.52 ns once legalized, and the global route repair reached
-  -0.31 ns and read -1.08 ns (`runs/run-21.rst`). Padding the region's
-  cells, locking unchanged cells, repeating the repair and sizing rounds
-  after legalization were tried and none closed the gap. The worst path
-  crosses the core twice, from the lanes to the matcher's target FIFO at
-  the west core edge and back to the lane target registers at x = 1,353
-  um (`runs/run-21.rst`, section 4). The FIFO's head is now registered
-  (DR-20): in run 23 the global route stage reads -0.76 ns and TNS
-  -25.0 ns against run 21's -1.08 ns and -126.8 ns, with the lane
-  interpolation divider as the worst path, while placement (-0.85 ns) and
-  the clock tree stage (-1.78 ns) read worse; the change has had no
-  routing or sign-off run yet;
+  fitted estimate, the placement stage shows the miss, and later repairs
+  are partly undone by legalization in the full window and lane bins
+  (`runs/run-21.rst`). The FIFO's head is registered (DR-20), and the lane
+  capture and target head registers are now clustered with their input
+  cones in placement: at 8 threads the global route stage reads TNS
+  -18.2 ns against -104.5 ns without the clusters (runs 28 and 24,
+  `runs/run-24.rst`). The worst path is then the lane 3 interpolation
+  divider at -1.21 ns, whose cells the placer puts on both sides of the
+  east SRAM stack, so the route goes round it. A one-bit-a-stage divider
+  (run 29) made it worse and is not taken. No routing or sign-off run has
+  the clusters yet;
 - hold by 0.086 ns at the fast corner, slew, SRAM output load, one antenna
   net and the clock slew, with the figures of run signoff-16;
 - the register clock skew is 0.730 ns (slow corner, run signoff-16
-  layout) against the project's own 0.3 ns target, three attempts missed;
-- no `make signoff` has yet run to its end from an empty build folder:
-  run 21 (`make signoff` of commit `e990818` in a fresh clone, 8 threads)
-  passed synthesis, placement, the clock tree and global routing (no
-  overflow, -1.08 ns on the global-route estimate) and was in detailed
-  routing (1,964 markers after eleven iterations) when this was written; its
-  figures are in `runs/run-21.rst`. It builds the RTL before DR-20;
+  layout) against the project's own 0.3 ns target, three attempts missed.
+  The cause is now read: 35 clock nets run from one side of an SRAM to the
+  other within its width, so the router takes them round it, and the
+  register arrivals spread from 2.37 to 3.34 ns on the global-route
+  estimate against 2.07 to 2.52 ns on the placement estimate that the tree
+  is built on (run 24). Moving those loads to buffers on their own side
+  (run 25, a fourth attempt) cut the spread to the 99th percentile by
+  0.26 ns but not the latest registers, and made hold worse; a tree built
+  per band is the next step (`runs/run-24.rst`, sections 2 and 3);
+- no `make signoff` has yet run to its end from an empty build folder.
+  Runs 21 and 24 (`make signoff` in fresh clones at 8 threads) passed
+  synthesis, placement, the clock tree and global routing without
+  overflow and were stopped in detailed routing (run 24 at 3,258 markers
+  after eight iterations of about 16 minutes). Detailed routing, the ECO
+  round's full reroute and sign-off together take about eight hours at 8
+  threads on this machine;
 - timing-driven global placement stops in the placer with RSZ-2008 (runs
-  place-17b and place-17c), so it stays off;
+  place-17b, place-17c and 26), so it stays off;
 - release 1.0 is the layout of run signoff-16, built by the flow of
   commit `e83dcd5`; the views committed with it are that layout's, so a
   rebuild by the present flow writes other views, and the `[[rebuilt]]`
