@@ -38,7 +38,8 @@ detailed routing (section Status).
 The figures below come from run signoff-16 unless a row names another
 run. The function figures come from commit `2d7262e`, the mutant figures
 from commit `5ec8531`. `.ci/run` passed 10 of 10 steps in a clean clone
-with an empty HOME at commit `44340f1`, which has the RTL change of DR-20.
+with an empty HOME at commit `af21e5a`, which has the register clusters
+in placement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
