@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 ================================================
-Run 24 and the trials of runs 25 to 28
+Run 24 and the trials of runs 25 to 30
 ================================================
 
 1 Run 24
@@ -191,3 +191,23 @@ it. The logic depth of the step is not the cause, and a standalone
 synthesis of one lane with the flow's area mapping made the single step
 slower (4.46 against 4.09 ns on ideal wires), so the change is not taken.
 The clock nets of section 2 show the same effect.
+
+7 Run 30: interpolation pipelines as clusters
+=============================================
+
+Run 30 keeps run 28's clusters and adds one placement cluster for each
+lane's interpolation, its flops and the whole logic between them (7,346
+cells, 1,860 in the largest), so that no net of the divider could run
+across an SRAM. Placement read -3.25 ns and TNS -949.9 ns (area
+1.845 mm2, cells moved up to 136.0 um) against run 28's -0.63 ns and
+-50.6 ns, and the run was stopped in its clock tree stage. A cluster of
+that size is placed as one object and then spread by legalization, which
+costs more than the wire it saves.
+
+Nets that cross an SRAM are not limited to the divider. On run 28's
+global route database, 336 of 73,202 signal nets have a load on the other
+side of an SRAM within its width (681 loads), each routed round the SRAM
+stack, against 35 of 1,839 clock nets in run 24. The placer's wire
+length model does not see the SRAMs as obstacles, so a fix has to come
+from the floorplan or from placement constraints on the bands between
+the SRAM stacks; none has been tried.

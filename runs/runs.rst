@@ -79,6 +79,7 @@ run-28    (19)    12    grt   -1.21 (4) -18.2    -0.49 (4) 0        not run 1.90
 run-29    (19)    12    place -0.62     -49.6    not run   not run  not run 1.816
 run-29    (19)    12    cts   -0.97     -117.1   0.05 (3)  not run  not run 1.924
 run-29    (19)    12    grt   -3.75 (4) -125.7   -1.14 (4) 0        not run 1.930
+run-30    (19)    12    place -3.25     -949.9   not run   not run  not run 1.845
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -154,8 +155,8 @@ committed except where ``run-24.rst`` says so: run 25 moves clock loads
 off nets that cross an SRAM (from run 24's placement), run 26 turns on
 timing-driven global placement, runs 27 (4 threads) and 28 (8 threads)
 cluster the lane capture and target head registers with their input
-cones (committed after them), and run 29 adds the one-bit divider steps
-to run 28's change.
+cones (committed after them), run 29 adds the one-bit divider steps
+to run 28's change, and run 30 adds one cluster for each interpolation.
 
 (20) Commit b880427; router markers after the eighth iteration of
 detailed routing, where the run was stopped (``run-24.rst``).

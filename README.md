@@ -121,9 +121,10 @@ targets there):
   -18.2 ns against -104.5 ns without the clusters (runs 28 and 24,
   `runs/run-24.rst`). The worst path is then the lane 3 interpolation
   divider at -1.21 ns, whose cells the placer puts on both sides of the
-  east SRAM stack, so the route goes round it. A one-bit-a-stage divider
-  (run 29) made it worse and is not taken. No routing or sign-off run has
-  the clusters yet;
+  east SRAM stack, so the route goes round it; 336 signal nets cross an
+  SRAM in that way. A one-bit-a-stage divider (run 29) and one placement
+  cluster for each interpolation (run 30) made it worse and are not taken.
+  No routing or sign-off run has the clusters yet;
 - hold by 0.086 ns at the fast corner, slew, SRAM output load, one antenna
   net and the clock slew, with the figures of run signoff-16;
 - the register clock skew is 0.730 ns (slow corner, run signoff-16
