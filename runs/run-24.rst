@@ -207,7 +207,9 @@ costs more than the wire it saves.
 Nets that cross an SRAM are not limited to the divider. On run 28's
 global route database, 336 of 73,202 signal nets have a load on the other
 side of an SRAM within its width (681 loads), each routed round the SRAM
-stack, against 35 of 1,839 clock nets in run 24. The placer's wire
+stack, against 35 of 1,839 clock nets in run 24. Of the 155 endpoints
+that miss setup on that database, 25 have such a net on their worst
+path, the divider among them. The placer's wire
 length model does not see the SRAMs as obstacles, so a fix has to come
 from the floorplan or from placement constraints on the bands between
 the SRAM stacks; none has been tried.
