@@ -27,6 +27,7 @@ proc find_root {parent_name key} {
 # they drive, and a cluster is placed as one object.
 set wide_flops {}
 array set parent {}
+set members_order {}
 foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || ![regexp $window_pattern [$inst getName]]} {
     continue
@@ -50,9 +51,11 @@ foreach inst [$block getInsts] {
   }
 
   set parent($inst) $inst
+  lappend members_order $inst
   foreach load $loads {
     if {![info exists parent($load)]} {
       set parent($load) $load
+      lappend members_order $load
     }
     set flop_root [find_root parent $inst]
     set load_root [find_root parent $load]
@@ -70,8 +73,11 @@ if {[array size parent] == 0} {
 # ----------------------------------------------------------------------------
 
 # Flops that share a lane cell, one bit of every slot, form one cluster.
+# The members are taken in database order, since the order of an array's
+# names follows the object handles and changes from run to run, and with
+# it the placement.
 set clusters [dict create]
-foreach key [array names parent] {
+foreach key $members_order {
   dict lappend clusters [find_root parent $key] $key
 }
 
