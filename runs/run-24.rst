@@ -28,8 +28,9 @@ estimate reads -0.48 ns at the fast corner and -0.47 ns at the slow one;
 after the clock tree it was met (+0.05 ns fast).
 
 The same RTL and flow gave -0.85, -1.78 and -0.76 ns at 6 threads (run
-23). A change of thread count alone moves each stage by 0.2 to 0.6 ns,
-so one sample decides nothing smaller than that.
+23). Such differences between runs of one commit come from the order in
+which the placement clusters were declared, not from the thread count
+alone (section 8).
 
 Detailed routing started at 21:26 and was stopped after its eighth
 iteration, at 23:34, to free its cores for the trials below: 44,634
@@ -213,3 +214,33 @@ path, the divider among them. The placer's wire
 length model does not see the SRAMs as obstacles, so a fix has to come
 from the floorplan or from placement constraints on the bands between
 the SRAM stacks; none has been tried.
+
+8 Repeatability of placement
+============================
+
+Run 31 repeats run 28's placement change as committed, from a fresh
+clone at 8 threads, and its placement repair read -0.54 ns where run 28
+read -0.72 ns at the same step. Global placement already differed: it
+ended at iteration 462 instead of 463. The window cluster hook built its
+clusters in the order of a Tcl array's names, which are the database
+objects' handles and change from run to run, so the clusters reached the
+placer in a different order each time. The hook now takes the members in
+database order. Global placement from one database, twice with each
+version of the hook, at 8 threads:
+
+=================== ===================== ===================== ==========
+Hook                First run             Second run            Nesterov
+=================== ===================== ===================== ==========
+array order         HPWL 1.276284e+06 (1) differs, 462 iter.    differ
+database order      HPWL 1.277982e+06 (1) same                  identical
+=================== ===================== ===================== ==========
+
+(1) Wire length at the first Nesterov iteration. With the array order the
+two runs ended at iterations 463 and 462; with the database order both
+ended at 462 with every iteration equal.
+
+Every run before this one that used the window clusters (from run
+place-04 on) was therefore one sample of a spread, and figures of two
+runs of one commit can differ by several tenths of a nanosecond. The
+comparisons of this record between runs 24, 28 and 29 are single samples
+each.

@@ -80,6 +80,7 @@ run-29    (19)    12    place -0.62     -49.6    not run   not run  not run 1.81
 run-29    (19)    12    cts   -0.97     -117.1   0.05 (3)  not run  not run 1.924
 run-29    (19)    12    grt   -3.75 (4) -125.7   -1.14 (4) 0        not run 1.930
 run-30    (19)    12    place -3.25     -949.9   not run   not run  not run 1.845
+run-31    af21e5a 12    place stopped   stopped  not run   not run  not run not read
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
