@@ -38,8 +38,8 @@ detailed routing (section Status).
 The figures below come from run signoff-16 unless a row names another
 run. The function figures come from commit `2d7262e`, the mutant figures
 from commit `5ec8531`. `.ci/run` passed 10 of 10 steps in a clean clone
-with an empty HOME at commit `af21e5a`, which has the register clusters
-in placement.
+with an empty HOME at commit `c267f05`, which has the register clusters
+in placement and their declaration in database order.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -104,6 +104,10 @@ Closed since then, without a whole sign-off run on them yet:
   at the typical corner in the ECO, test_mode repaired for slew in the
   flow, the clock slew target in the clock tree stage, up to four antenna
   rounds;
+- placement repeats exactly at a fixed thread count: the window cluster
+  hook declared its clusters in the order of a Tcl array's names, which
+  changes from run to run, and now takes them in database order
+  (`runs/run-24.rst`, section 8);
 - the window head check in the RTL bench, the CI flow step's faults (an
   SDC command that matches nothing, an unconstrained output, an
   overlapping and a turned SRAM, an unconnected supply) and a reading of
@@ -117,10 +121,13 @@ targets there):
   are partly undone by legalization in the full window and lane bins
   (`runs/run-21.rst`). The FIFO's head is registered (DR-20), and the lane
   capture and target head registers are now clustered with their input
-  cones in placement: at 8 threads the global route stage reads TNS
-  -18.2 ns against -104.5 ns without the clusters (runs 28 and 24,
-  `runs/run-24.rst`). The worst path is then the lane 3 interpolation
-  divider at -1.21 ns, whose cells the placer puts on both sides of the
+  cones in placement: the clock tree stage reads TNS -102.4 and -104.9 ns
+  with the clusters (runs 27 and 28) against -192.9 to -349.3 ns without
+  (runs 21, 23 and 24), and the global route stage -18.2 ns against
+  -104.5 ns (runs 28 and 24, `runs/run-24.rst`). Each is a single
+  sample, since placement did not yet repeat exactly (see the closed items
+  above). The worst path is then the lane 3 interpolation divider at
+  -1.21 ns, whose cells the placer puts on both sides of the
   east SRAM stack, so the route goes round it; 336 signal nets cross an
   SRAM in that way. A one-bit-a-stage divider (run 29) and one placement
   cluster for each interpolation (run 30) made it worse and are not taken.
@@ -138,6 +145,8 @@ targets there):
   0.26 ns but not the latest registers, and made hold worse; a tree built
   per band is the next step (`runs/run-24.rst`, sections 2 and 3);
 - no `make signoff` has yet run to its end from an empty build folder.
+  Run 32, `make signoff` of commit `c267f05` in a fresh clone at 8
+  threads, was in its placement stage when this was written.
   Runs 21 and 24 (`make signoff` in fresh clones at 8 threads) passed
   synthesis, placement, the clock tree and global routing without
   overflow and were stopped in detailed routing (run 24 at 3,258 markers
