@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 ================================================
-Run 24 and the trials of runs 25 to 30
+Run 24 and the trials of runs 25 to 33
 ================================================
 
 1 Run 24
@@ -244,3 +244,24 @@ place-04 on) was therefore one sample of a spread, and figures of two
 runs of one commit can differ by several tenths of a nanosecond. The
 comparisons of this record between runs 24, 28 and 29 are single samples
 each.
+
+9 Runs 32 and 33: the register clusters with repeatable placement
+=================================================================
+
+With the clusters declared in database order, run 32 (``make signoff``
+of commit c267f05 in a fresh clone at 8 threads) and run 33 (the same
+commit without the lane result and head register clusters, in a build
+folder of its own) place the same netlist:
+
+========== ====== ========= ========= ========== ============
+Run        Stage  WNS (ns)  TNS (ns)  Area (mm2) Moved (um)
+========== ====== ========= ========= ========== ============
+run 32     place  -0.98     -82.7     1.791      27.7
+run 33     place  -0.96     -63.8     1.801      42.9
+========== ====== ========= ========= ========== ============
+
+At the placement stage the register clusters gain nothing, so the
+improvement that runs 27 and 28 showed after the clock tree and global
+routing is not confirmed by a repeatable comparison. Run 32 went on to
+the clock tree stage and run 33 was started on it; neither had ended when
+this was written, so the comparison after the tree is still owed.

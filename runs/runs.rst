@@ -81,6 +81,8 @@ run-29    (19)    12    cts   -0.97     -117.1   0.05 (3)  not run  not run 1.92
 run-29    (19)    12    grt   -3.75 (4) -125.7   -1.14 (4) 0        not run 1.930
 run-30    (19)    12    place -3.25     -949.9   not run   not run  not run 1.845
 run-31    af21e5a 12    place stopped   stopped  not run   not run  not run not read
+run-32    c267f05 12    place -0.98     -82.7    not run   not run  not run 1.791
+run-33    (21)    12    place -0.96     -63.8    not run   not run  not run 1.801
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -161,6 +163,9 @@ to run 28's change, and run 30 adds one cluster for each interpolation.
 
 (20) Commit b880427; router markers after the eighth iteration of
 detailed routing, where the run was stopped (``run-24.rst``).
+
+(21) Commit c267f05 without the lane result and head register
+clusters, in a build folder of its own (``run-24.rst``, section 9).
 
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst

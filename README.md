@@ -126,7 +126,10 @@ targets there):
   (runs 21, 23 and 24), and the global route stage -18.2 ns against
   -104.5 ns (runs 28 and 24, `runs/run-24.rst`). Each is a single
   sample, since placement did not yet repeat exactly (see the closed items
-  above). The worst path is then the lane 3 interpolation divider at
+  above), and the first repeatable comparison, at the placement stage,
+  shows no gain (runs 32 and 33: -0.98 ns and TNS -82.7 ns with the
+  clusters, -0.96 ns and -63.8 ns without); the comparison after the
+  clock tree is still owed. The worst path is then the lane 3 interpolation divider at
   -1.21 ns, whose cells the placer puts on both sides of the
   east SRAM stack, so the route goes round it; 336 signal nets cross an
   SRAM in that way. A one-bit-a-stage divider (run 29) and one placement
