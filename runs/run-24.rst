@@ -258,10 +258,11 @@ Run        Stage  WNS (ns)  TNS (ns)  Area (mm2) Moved (um)
 ========== ====== ========= ========= ========== ============
 run 32     place  -0.98     -82.7     1.791      27.7
 run 33     place  -0.96     -63.8     1.801      42.9
+run 32     cts    -1.23     -127.4    1.895      77.2
+run 33     cts    -1.77     -231.7    1.903      81.4
 ========== ====== ========= ========= ========== ============
 
-At the placement stage the register clusters gain nothing, so the
-improvement that runs 27 and 28 showed after the clock tree and global
-routing is not confirmed by a repeatable comparison. Run 32 went on to
-the clock tree stage and run 33 was started on it; neither had ended when
-this was written, so the comparison after the tree is still owed.
+At the placement stage the register clusters gain nothing, but after the
+clock tree stage's repair and legalization they read 0.54 ns better in
+WNS and 104 ns better in TNS, which confirms runs 27 and 28 in direction.
+Run 32 goes on to global and detailed routing.

@@ -83,6 +83,8 @@ run-30    (19)    12    place -3.25     -949.9   not run   not run  not run 1.84
 run-31    af21e5a 12    place stopped   stopped  not run   not run  not run not read
 run-32    c267f05 12    place -0.98     -82.7    not run   not run  not run 1.791
 run-33    (21)    12    place -0.96     -63.8    not run   not run  not run 1.801
+run-32    c267f05 12    cts   -1.23     -127.4   0.05 (3)  not run  not run 1.895
+run-33    (21)    12    cts   -1.77     -231.7   0.05 (3)  not run  not run 1.903
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.

@@ -126,10 +126,10 @@ targets there):
   (runs 21, 23 and 24), and the global route stage -18.2 ns against
   -104.5 ns (runs 28 and 24, `runs/run-24.rst`). Each is a single
   sample, since placement did not yet repeat exactly (see the closed items
-  above), and the first repeatable comparison, at the placement stage,
-  shows no gain (runs 32 and 33: -0.98 ns and TNS -82.7 ns with the
-  clusters, -0.96 ns and -63.8 ns without); the comparison after the
-  clock tree is still owed. The worst path is then the lane 3 interpolation divider at
+  above). The first repeatable comparison (runs 32 and 33) shows no gain
+  at the placement stage (-0.98 ns and TNS -82.7 ns with the clusters,
+  -0.96 ns and -63.8 ns without) and a gain after the clock tree (-1.23
+  ns and -127.4 ns against -1.77 ns and -231.7 ns). The worst path is then the lane 3 interpolation divider at
   -1.21 ns, whose cells the placer puts on both sides of the
   east SRAM stack, so the route goes round it; 336 signal nets cross an
   SRAM in that way. A one-bit-a-stage divider (run 29) and one placement
@@ -149,7 +149,7 @@ targets there):
   per band is the next step (`runs/run-24.rst`, sections 2 and 3);
 - no `make signoff` has yet run to its end from an empty build folder.
   Run 32, `make signoff` of commit `c267f05` in a fresh clone at 8
-  threads, was in its placement stage when this was written.
+  threads, was in global routing when this was written.
   Runs 21 and 24 (`make signoff` in fresh clones at 8 threads) passed
   synthesis, placement, the clock tree and global routing without
   overflow and were stopped in detailed routing (run 24 at 3,258 markers
