@@ -29,9 +29,11 @@ estimate_parasitics -placement
 # Register tree nodes
 # ----------------------------------------------------------------------------
 
-set regs_net [$block findNet clk_regs]
+# The walk starts at the clock port, through the trunk, the band taps and
+# each band's register tree.
+set regs_net [$block findNet clk]
 if {$regs_net eq "NULL"} {
-  error "no register tree net clk_regs"
+  error "no clock net clk"
 }
 set nodes {}
 set pending [list $regs_net]
@@ -61,6 +63,18 @@ puts [format "Register tree nodes %d, mean register arrival %.3f ns, SRAM target
 # ----------------------------------------------------------------------------
 
 # The cost adds 0.5 ns for each mm of distance to the arrival error.
+# Only nodes in the SRAM pin's own band qualify (band edges as in
+# cts_prepare.tcl), so that no clock net crosses an SRAM tier.
+proc clock_band {y} {
+  set i 0
+  foreach edge $::band_edges {
+    if {$y < $edge} {
+      return $i
+    }
+    incr i
+  }
+  return $i
+}
 foreach entry $::sram_clock_pins {
   set sram [$block findInst [lindex $entry 0]]
   lassign [[$sram findITerm A_CLK] getAvgXY] found sram_x sram_y
@@ -72,6 +86,9 @@ foreach entry $::sram_clock_pins {
       continue
     }
     lassign [$inst getLocation] x y
+    if {[clock_band $y] != [clock_band $sram_y]} {
+      continue
+    }
     set cost [expr {abs($arrival + 0.03 - $target) + 0.0005 * (abs($x - $sram_x) + abs($y - $sram_y)) / $dbu}]
     if {$cost < $best_cost} {
       set best $inst
