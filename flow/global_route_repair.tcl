@@ -9,24 +9,33 @@
 # which takes about two minutes.
 set block [ord::get_db_block]
 
-estimate_parasitics -global_routing
-report_worst_slack -max
+# Two rounds. The routing of the whole design after a repair takes other
+# paths round the moved cells, so the first round's repair met -0.40 ns on
+# its own estimate and -0.87 ns on the routes that followed (run 34). A
+# second repair on those routes gave -0.36 ns and -13.0 ns TNS, against
+# -0.87 and -57.4 ns after one (run 35); a third gave -0.54 and -27.0 ns, so
+# the stage stops after two.
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  puts "Global route repair round $round"
+  report_worst_slack -max
 
-# Slew and load, with test_mode free so that its net is repaired too
-unset_case_analysis [get_ports test_mode]
-repair_design -match_cell_footprint -verbose
-set_case_analysis 0 [get_ports test_mode]
+  # Slew and load, with test_mode free so that its net is repaired too
+  unset_case_analysis [get_ports test_mode]
+  repair_design -match_cell_footprint -verbose
+  set_case_analysis 0 [get_ports test_mode]
 
-# Setup only; hold stays as the clock tree stage repaired it
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -match_cell_footprint -verbose
+  # Setup only; hold stays as the clock tree stage repaired it
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -match_cell_footprint -verbose
 
-detailed_placement
-check_placement -verbose
+  detailed_placement
+  check_placement -verbose
 
-# Global routing of every net
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
-  -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+  # Global routing of every net
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_$round.rpt \
+    -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+}
 
 # Antennas wait for the ECO round, whose fresh global routing repairs them.
 # Repaired here, after the setup repair, the diodes' incremental routes
