@@ -85,6 +85,11 @@ run-32    c267f05 12    place -0.98     -82.7    not run   not run  not run 1.79
 run-33    (21)    12    place -0.96     -63.8    not run   not run  not run 1.801
 run-32    c267f05 12    cts   -1.23     -127.4   0.05 (3)  not run  not run 1.895
 run-33    (21)    12    cts   -1.77     -231.7   0.05 (3)  not run  not run 1.903
+run-32    c267f05 12    grt   -0.84 (4) -91.0    -0.37 (4) 0        not run 1.902
+run-34a   (22)    12    cts   -1.10     -111.5   0.05 (3)  not run  not run 1.885
+run-34    (22)    12    cts   -1.22     -118.6   0.05 (3)  not run  not run 1.889
+run-34    (22)    12    grt   -0.87 (4) -57.4    0.02 (4)  0        not run 1.895
+run-35    (22)    12    grt   -0.36 (4) -13.0    0.01 (4)  not read not run not read
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -169,6 +174,11 @@ detailed routing, where the run was stopped (``run-24.rst``).
 (21) Commit c267f05 without the lane result and head register
 clusters, in a build folder of its own (``run-24.rst``, section 9).
 
+(22) Run 32's placement at 4 threads in a build folder of its own:
+run 34a and run 34 build one clock tree per band (commit 983a9f0 is run
+34), and run 35 repeats the global route stage's repair round on run
+34's database (``run-34.rst``; commit 3b879bc takes two rounds).
+
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst
 paths, and run place-07 is the first to meet both the placement slack
@@ -189,7 +199,9 @@ and the whole sign-off runs signoff-14e, signoff-15 and signoff-16),
 ``cal-17.rst`` (the wire estimate fitted to sign-off, placement and ECO
 trials), ``run-18.rst`` (runs 18 to 20 and the legalization trials),
 ``run-21.rst`` (the clean rebuild run 21, runs 22 and 23 and more
-legalization trials), ``release-1.0.rst`` (the release record) and
+legalization trials), ``run-34.rst`` (run 32's route stage, runs 34 to 36: clock trees by
+band and the second global-route repair round), ``release-1.0.rst``
+(the release record) and
 ``function.rst`` for the function checks. The layout picture
 ``place.png`` is that of run place-07, and ``route.png`` that of the
 final database of run signoff-16, the release 1.0 layout (``flow/layout_image.tcl``, scaled to

@@ -1,0 +1,137 @@
+.. ==========================================================================
+.. run-34.rst  Clock trees by band and a second global-route repair round
+.. ==========================================================================
+
+================================================
+Runs 34 to 36: clock trees by band, route repair
+================================================
+
+1 Run 32, route stage
+=====================
+
+Run 32 is ``make route`` and then ``make signoff`` of commit c267f05 in a
+fresh clone with an empty build folder, at 8 threads (``run-24.rst``,
+section 9, has its placement and clock tree figures). Its first session
+ended in detailed routing; ``make signoff`` in the same clone resumed it
+from the clock tree database, and the global route stage repeated its
+figures exactly.
+
+========== ========= ========= ========= ========== ============
+Stage      WNS (ns)  TNS (ns)  Overflow  Hold (ns)  Area (mm2)
+========== ========= ========= ========= ========== ============
+grt        -0.84     -91.0     0         -0.37      1.902
+========== ========= ========= ========= ========== ============
+
+Hold is the fast corner on the global-route estimate. The worst setup
+path runs from ``u_matcher/g_lane[0].u_lane/target[15]`` to
+``u_matcher/target_head[12]``; its launch clock arrives 0.57 ns after its
+capture clock (2.997 against 2.431 ns on the global-route estimate), so
+the clock tree's skew is most of the miss.
+
+Detailed routing left 40,950 markers after its first iteration, then
+21,532, 19,616, 2,433, 1,048, 536, 361, 280 and 23 after the
+ninth, in about an hour. The run goes on to the ECO round and sign-off;
+its figures follow in this record when it ends.
+
+2 Run 34: one clock tree per band
+=================================
+
+Cause (``run-24.rst``, section 2): below Metal5 nothing crosses an SRAM
+tier, and Metal5 runs east-west, so a clock net with loads on both sides
+of a tier is routed round it through the spine. The tree builder spans
+the whole core with one tree and does not see this; in run 32, 31 of
+1,931 clock nets had a load across an SRAM tier (128 loads).
+
+Change (commit 983a9f0, ``flow/cts_prepare.tcl`` and
+``flow/cts_sram_clock.tcl``): before the tree is built, the clock loads
+are split into three bands at the middle of the SRAM tiers between the
+channels (400 and 1,020 um): south band, channel M, channel N. Each band
+gets a tap buffer in the spine at its mean load height (1,082.6 um across;
+118.9, 681.7 and 1,270.4 um up) and a net of its own. The tree builder
+then buffers the trunk to the three taps (all in the spine), builds a
+tree for each band and balances the bands as it balances the branches
+behind clock gates. The SRAM clock pins are hung on a node of their own
+band only: without that rule (first trial, run 34a) two of them went on
+nodes across their tier.
+
+Runs 34a and 34 start from run 32's placement, in a build folder of their
+own at 4 threads (run 32 had 8, so the comparison spans two thread
+counts and is a single sample of each).
+
+======================================= =========== =========== ===========
+Figure                                  Run 32      Run 34a     Run 34
+======================================= =========== =========== ===========
+Clock nets with a load across an SRAM   31 of 1,931 2 of 1,791  0 of 1,791
+Tree stage WNS / TNS (ns)               -1.23/-127  -1.10/-112  -1.22/-119
+Tree stage hold, fast (ns)              0.05        0.05        0.05
+Delay buffers of the tree builder       29          85          85
+Register arrival p1 / p99, grt (ns)     2.55 / 3.40 3.46 / 3.74 3.46 / 3.76
+Spread p1 to p99, grt (ns)              0.85        0.28        0.29
+Worst hold, grt estimate, before repair -0.58       -0.23       -0.04
+Global route stage WNS / TNS (ns)       -0.84/-91.0 not run     -0.87/-57.4
+Global route stage hold, fast (ns)      -0.37       not run     +0.02
+Global route stage area (mm2)           1.902       not run     1.895
+======================================= =========== =========== ===========
+
+"grt" rows are the register clock arrivals at the slow corner on the
+global-route estimate of the tree stage's database, before the global
+route stage's repair (script ``clkgrt.tcl`` of the analysis folder, not
+part of the flow). The register skew that ``flow/clock_report.tcl`` reads on
+the tree stage's placement estimate is 0.519 ns in run 34 and 0.544 ns in
+run 32: by band the tree is no tighter before routing, and the gain shows
+only once the clock nets are routed.
+
+Cost: the tree builder inserts 83 delay buffers at the clock's bands
+against 27, and the mean register arrival rises from about 2.5 to 3.4 ns
+on the placement estimate. The trunk is common to every register, so the
+rise lengthens the uncommon clock paths only between bands.
+
+Global route stage of run 34: the repair met -0.40 ns on its own
+estimate and the routing of the whole design that followed it read
+-0.87 ns, so the stage's figure is set by that reroute (section 3).
+Of the 203 failing clk endpoints there, 8 have a net across an SRAM on
+their worst path. The rest are window-loop paths from
+``u_window.g_slot[*].phase_word`` to ``target_head``, ``target_count``, the
+lane targets and the window control (up to -0.56 ns), the lane 1 and 3
+interpolation remainders (-0.87 and -0.85 ns, whose launch and capture
+registers lie in channel M and the south band) and
+``u_row_writer_left.skid_read_ptr`` to ``beat_max_q`` (-0.28 ns).
+
+Taken: the skew on routed clock nets falls from 0.85 to 0.29 ns (p1 to
+p99) and the hold miss before repair from -0.58 to -0.04 ns, at equal
+setup.
+
+3 Run 35: repair rounds in the global route stage
+=================================================
+
+The global route stage repairs on the first routing, legalizes, and
+routes the whole design again (``flow/global_route_repair.tcl``; the
+platform's incremental route after repair did not end in run 18). The new
+routes take other paths round the moved cells, so the repair's own
+figure is not the stage's. Run 35 loads run 34's global route database,
+routes it again and repeats the round of repair, legalization and
+routing (4 threads, script ``grt2.tcl`` of the analysis folder):
+
+====== ========= ========= ==========
+Round  WNS (ns)  TNS (ns)  Hold (ns)
+====== ========= ========= ==========
+1      -0.87     -57.4     +0.02
+2      -0.36     -13.0     +0.01
+3      -0.54     -27.0     +0.01
+====== ========= ========= ==========
+
+Round 1 equals run 34's stage figure, so the session reproduces the
+stage. Hold is the worst of the three corners. The third round lost
+part of the second's gain, so each round's reroute moves the figure by
+about 0.2 ns either way.
+
+Change (commit 3b879bc): the stage repairs in two rounds, each with its
+own routing of the whole design and congestion report
+(``congestion_post_repair_1.rpt`` and ``_2.rpt``).
+
+4 Run 36
+========
+
+Run 36 is ``make signoff`` of commit 3b879bc (both changes above) in a
+fresh clone with an empty build folder at 8 threads. Its figures follow
+in this record.
