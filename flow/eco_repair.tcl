@@ -244,7 +244,56 @@ stamp hold
 # a 0.05 ns margin on its own parasitics, then scaled to 0.88 at that
 # corner. The round now reads sign-off's extraction at every corner and
 # keeps 0.08 ns.
-repair_timing -hold -hold_margin 0.08 -setup_margin 0.0 -repair_tns 100 -verbose
+set hold_margin 0.08
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -repair_tns 100 -verbose
+
+# The hold repair leaves some endpoints within its margin (RSZ-0064): in run
+# 32, u_matcher/disp_fb[13]/SCD stayed at -0.104 ns fast with 6.35 ns of
+# setup slack, and 21 pins in all were under 0.08 ns. Each such pin gets a
+# delay cell of its own while its setup slack is at least 1.5 ns; the rest
+# are listed. One round served in run 37 (21 pins, none left).
+stamp "hold delay cells"
+set hold_cell  sg13g2_dlygate4sd3_1
+set hold_fixes 0
+set dbu [$block getDbUnitsPerMicron]
+foreach round {1 2 3} {
+  # Endpoint names and slacks first: reading a pin's properties while the
+  # path ends are held crashes the timer.
+  set found {}
+  foreach corner $corners {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 400 \
+                    -endpoint_path_count 1 -slack_max $hold_margin] {
+      set name [get_full_name [get_property $path endpoint]]
+      if {![dict exists $found $name]} {
+        dict set found $name [list $corner [get_property $path slack]]
+      }
+    }
+  }
+  set pins {}
+  dict for {name entry} $found {
+    lassign $entry corner slack
+    set setup [get_property [get_pins $name] slack_max]
+    if {$setup < 1.5} {
+      puts [format "ECO hold left: %s at %s, hold %.3f ns, setup %.3f ns" \
+              $name $corner $slack $setup]
+      continue
+    }
+    dict set pins $name $slack
+  }
+  puts "ECO hold delay round $round: [dict size $pins] pins"
+  if {[dict size $pins] == 0} {
+    break
+  }
+  dict for {name slack} $pins {
+    set pin [get_pins $name]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_hold_$hold_fixes -net_name eco_hold_net_$hold_fixes
+    incr hold_fixes
+  }
+}
+puts "ECO hold delay cells: $hold_fixes"
 # Setup by sizing and pin swaps only. On the routed database every rebuffer
 # try failed (RSZ-0075 with the guides of the route stage; after a fresh
 # global route RSZ-0075 and then a stop with RSZ-0074; a crash without
