@@ -129,7 +129,23 @@ Change (commit 3b879bc): the stage repairs in two rounds, each with its
 own routing of the whole design and congestion report
 (``congestion_post_repair_1.rpt`` and ``_2.rpt``).
 
-4 Run 36
+4 Run 37: hold delay cells in the ECO round
+===========================================
+
+On run 32's routed database and extraction, the ECO round's hold repair
+(``repair_timing -hold`` with a 0.08 ns margin at the three corners)
+stopped with RSZ-0064: ``u_matcher/disp_fb[13]$_DFFE_PN0P_/SCD`` stayed at
+-0.104 ns fast (-0.009 ns typical) with 6.350 ns of setup slack, and
+``u_matcher/g_lane[1].u_interp.match_column[12]$_DFF_P_/D`` at -0.009 ns
+fast. Run 37 repeats the round's repair session on that database (4
+threads, a copy of ``flow/eco_repair.tcl`` in a folder of its own) with a
+pass after the hold repair: each pin under the margin whose setup slack
+is at least 1.5 ns gets a ``sg13g2_dlygate4sd3_1`` of its own. The pass
+found 21 pins and none after them; legalization and the guides of the
+1,780 changed nets followed as before. Taken in commit deb03cb; its
+figures on a rerouted, extracted database come with the next whole run.
+
+5 Run 36
 ========
 
 Run 36 is ``make signoff`` of commit 3b879bc (both changes above) in a

@@ -90,6 +90,7 @@ run-34a   (22)    12    cts   -1.10     -111.5   0.05 (3)  not run  not run 1.88
 run-34    (22)    12    cts   -1.22     -118.6   0.05 (3)  not run  not run 1.889
 run-34    (22)    12    grt   -0.87 (4) -57.4    0.02 (4)  0        not run 1.895
 run-35    (22)    12    grt   -0.36 (4) -13.0    0.01 (4)  not read not run not read
+run-37    (23)    12    eco   not read  not read 0 left    not run  not run not read
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -178,6 +179,11 @@ clusters, in a build folder of its own (``run-24.rst``, section 9).
 run 34a and run 34 build one clock tree per band (commit 983a9f0 is run
 34), and run 35 repeats the global route stage's repair round on run
 34's database (``run-34.rst``; commit 3b879bc takes two rounds).
+
+(23) The ECO round's repair session on run 32's routed database and
+extraction, with a delay cell on each pin that the hold repair left
+under its 0.08 ns margin (21 pins, none left on the repair's estimate;
+not rerouted; ``run-34.rst``, section 4; commit deb03cb).
 
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst
