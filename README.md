@@ -134,7 +134,10 @@ targets there):
   east SRAM stack, so the route goes round it; 336 signal nets cross an
   SRAM in that way. A one-bit-a-stage divider (run 29) and one placement
   cluster for each interpolation (run 30) made it worse and are not taken.
-  No routing or sign-off run has the clusters yet;
+  Run 32 (`make signoff` of `c267f05`, the clusters' first routing) read
+  -0.84 ns at the global route stage and -0.424 ns on its routed
+  extraction before the ECO round, where the worst path (lane 3 target to
+  the target head) loses 0.42 ns to clock skew;
 - hold by 0.086 ns at the fast corner, slew, SRAM output load, one antenna
   net and the clock slew, with the figures of run signoff-16;
 - the register clock skew is 0.730 ns (slow corner, run signoff-16
@@ -145,17 +148,26 @@ targets there):
   estimate against 2.07 to 2.52 ns on the placement estimate that the tree
   is built on (run 24). Moving those loads to buffers on their own side
   (run 25, a fourth attempt) cut the spread to the 99th percentile by
-  0.26 ns but not the latest registers, and made hold worse; a tree built
-  per band is the next step (`runs/run-24.rst`, sections 2 and 3);
+  0.26 ns but not the latest registers, and made hold worse
+  (`runs/run-24.rst`, sections 2 and 3). Since commit `983a9f0` each band
+  has a clock tree of its own, rooted at a tap in the spine, and no clock
+  net crosses an SRAM (run 34, a fifth attempt): on the global-route
+  estimate the register arrivals spread 0.29 ns from the 1st to the 99th
+  percentile against 0.85 ns, and 0.39 ns in all after the global route
+  stage (run 35); no routed or extracted figure yet (`runs/run-34.rst`);
 - no `make signoff` has yet run to its end from an empty build folder.
   Run 32, `make signoff` of commit `c267f05` in a fresh clone at 8
-  threads, was in global routing when this was written.
-  Runs 21 and 24 (`make signoff` in fresh clones at 8 threads) passed
+  threads, resumed by make in a second session, routed without a marker
+  after ten iterations (about an hour) and was in its ECO round when this
+  was written. Run 36, `make signoff` of commit `3b879bc` (clock trees by
+  band, two global-route repair rounds) in a fresh clone at 8 threads,
+  was in its clock tree stage. Runs 21 and 24 (`make signoff` in fresh clones at 8 threads) passed
   synthesis, placement, the clock tree and global routing without
   overflow and were stopped in detailed routing (run 24 at 3,258 markers
-  after eight iterations of about 16 minutes). Detailed routing, the ECO
-  round's full reroute and sign-off together take about eight hours at 8
-  threads on this machine;
+  after eight iterations of about 16 minutes). The whole flow takes about
+  six to seven hours at 8 threads on this machine, so a clean run spans
+  two sessions and is resumed by make, which redoes a stage only when its
+  inputs' content changed;
 - timing-driven global placement stops in the placer with RSZ-2008 (runs
   place-17b, place-17c and 26), so it stays off;
 - release 1.0 is the layout of run signoff-16, built by the flow of
