@@ -145,9 +145,47 @@ found 21 pins and none after them; legalization and the guides of the
 1,780 changed nets followed as before. Taken in commit deb03cb; its
 figures on a rerouted, extracted database come with the next whole run.
 
-5 Run 36
+5 Run 38: incremental global routing after the repair
+======================================================
+
+The second round's repair in run 36's global route stage met -0.171 ns
+and -1.9 ns TNS on its own estimate (30 endpoints); the routing of the
+whole design after it read -0.53 ns and -33.6 ns. The spread comes from
+that reroute, so run 38 tried the platform's way once more on run 34's
+global route database (4 threads): ``global_route -start_incremental``
+before the repair and ``-end_incremental`` after legalization, so that
+only the changed nets are routed again. The incremental route stopped
+with ``[ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed.
+(123, 99) usage=65535 limit=2800``, as run 18's searched without end, so
+the stage keeps the full routing of its two rounds.
+
+6 Run 36
 ========
 
 Run 36 is ``make signoff`` of commit 3b879bc (both changes above) in a
-fresh clone with an empty build folder at 8 threads. Its figures follow
-in this record.
+fresh clone with an empty build folder at 8 threads. During its detailed
+routing the clone was moved on to commit c5d8fdd, whose only flow change
+since 3b879bc is the ECO round's hold delay cells (section 4): every
+stage before the ECO round has the same inputs in both commits, so make
+redoes none of them, and from the ECO round on the run is that of
+c5d8fdd.
+
+========== ========= ========= ========= ========== ============
+Stage      WNS (ns)  TNS (ns)  Overflow  Hold (ns)  Area (mm2)
+========== ========= ========= ========= ========== ============
+place      -0.98     -82.7     not run   not run    1.791
+cts        -1.22     -118.6    not run   +0.05      1.889
+grt        -0.53     -33.6     0         -0.03      1.896
+========== ========= ========= ========= ========== ============
+
+Its placement database is byte for byte run 32's, and its clock tree
+stage gives run 34's figures at 8 threads where run 34 had 4. The global
+route stage's first round repaired to -0.399 ns on its own estimate and
+read -0.87 ns after its reroute (as run 34); the second round repaired to
+-0.171 ns and read -0.53 ns after its reroute, where run 35's second
+round had read -0.36 ns. The worst paths run from the lane 0 target
+registers into the window control and the window slot clock gates'
+enables (-0.53 ns): on them an ``sg13g2_o21ai_1`` drives 0.057 pF and an
+``sg13g2_a21oi_2`` 0.132 pF of lane wire (0.72 and 0.83 ns), and a slot
+gate's enable is captured at the gate, 1.77 ns before the registers that
+it clocks. Further figures follow in this record.

@@ -91,6 +91,10 @@ run-34    (22)    12    cts   -1.22     -118.6   0.05 (3)  not run  not run 1.88
 run-34    (22)    12    grt   -0.87 (4) -57.4    0.02 (4)  0        not run 1.895
 run-35    (22)    12    grt   -0.36 (4) -13.0    0.01 (4)  not read not run not read
 run-37    (23)    12    eco   not read  not read 0 left    not run  not run not read
+run-38    (22)    12    grt   stopped   stopped  stopped   stopped  not run not read
+run-36    3b879bc 12    place -0.98     -82.7    not run   not run  not run 1.791
+run-36    3b879bc 12    cts   -1.22     -118.6   0.05 (3)  not run  not run 1.889
+run-36    3b879bc 12    grt   -0.53 (4) -33.6    -0.03 (4) 0        not run 1.896
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -178,7 +182,8 @@ clusters, in a build folder of its own (``run-24.rst``, section 9).
 (22) Run 32's placement at 4 threads in a build folder of its own:
 run 34a and run 34 build one clock tree per band (commit 983a9f0 is run
 34), and run 35 repeats the global route stage's repair round on run
-34's database (``run-34.rst``; commit 3b879bc takes two rounds).
+34's database (``run-34.rst``; commit 3b879bc takes two rounds); run 38
+tries an incremental route after the repair, which stops with GRT-0229.
 
 (23) The ECO round's repair session on run 32's routed database and
 extraction, with a delay cell on each pin that the hold repair left
