@@ -9,67 +9,63 @@ depth point (Z = fB/d) for every left pixel on a 96-bit AXI4-Stream
 output. It holds eight 256x64 SRAMs and one search window of
 standard-cell flops.
 
-![Routed layout of release 1.0, the final database of run signoff-16](runs/route.png)
+![Routed layout of release 1.0.1, the final database of run 32](runs/route.png)
 
 RTL freeze is declared at commit `4a6d189`. Since release 1.0 the RTL
 has one change, the target FIFO's head registers (design review finding
-DR-20, runs 23 and 24), made for the setup miss and judged at the global
-route stage only; release 1.0 and run signoff-16 have the RTL of commit
-`02973b7`. The frozen outline is a die of 2,165.280 x 1,353.240 um
+DR-20, runs 23 and 24), made for the setup miss; release 1.0.1 and run 32
+have it. The frozen outline is a die of 2,165.280 x 1,353.240 um
 (2.930 mm2) with a core of 2,145.120 x 1,330.560 um, a goal of the locked
 limits.
 
-**Release 1.0** is commit `70257fc` (tag `v1.0`). It delivers the final
-database of `make final` of commit `e83dcd5` (placement of run place-14e,
-ECO round eco-16), the best routed database so far and the only one with
-a whole sign-off run (run signoff-16), with the LEF and the slow and fast
-Liberty views that `make views` wrote from it, committed under `views/`.
-The release sign-off run (`signoff run signoff/howlite.toml --release`,
-run release-1.0) ends SIGNOFF FAIL, not signed off: antenna, slack,
-clocks and electrical fail as the open items they are, and the committed
-views and the recorded figures pass (`runs/release-1.0.rst`). The
-design is **not signed off**: run signoff-16 ends SIGNOFF OPEN, with
-setup, hold, slew, load, antenna and clock-slew misses listed in
-`signoff/pending`. Release 1.0 was not built from an empty build folder:
-the flow has been recalibrated since `e83dcd5`, and the clean rebuilds
-since (runs 21 and 24, `make signoff` in fresh clones) were stopped in
-detailed routing (section Status).
+**Release 1.0.1** is release 1.0 rebuilt from a fresh clone and an empty
+build folder: `make signoff` of commit `c267f05` at 8 threads (run 32,
+resumed by make across two sessions), then `make views` once, the LEF
+and the slow and fast Liberty views committed under `views/`, and the
+release sign-off run (`runs/release-1.0.1.rst`). The release commit is on
+the branch `release-1.0.1`, with the flow of `c267f05` unchanged. The
+design is **not signed off**: run 32 ends SIGNOFF FAIL, with setup, hold,
+slew, SRAM output load and clock slew open (`signoff/pending`) and the
+project's own register skew and SRAM clock lead missed; its antenna,
+DRC, LVS, IR drop, equivalence, crossings and gate-level simulation
+pass. Release 1.0 (commit `70257fc`, tag `v1.0`) was the layout of run
+signoff-16, built by the flow of `e83dcd5`, not from an empty build
+folder (`runs/release-1.0.rst`).
 
-The figures below come from run signoff-16 unless a row names another
-run. The function figures come from commit `2d7262e`, the mutant figures
-from commit `5ec8531`. `.ci/run` passed 10 of 10 steps in a clean clone
-with an empty HOME at commit `c267f05`, which has the register clusters
-in placement and their declaration in database order.
+The figures below come from run 32 (commit `c267f05`) unless a row names
+another run. The function figures come from commit `2d7262e`, the mutant
+figures from commit `5ec8531`. `.ci/run` passed 10 of 10 steps in a clean
+clone with an empty HOME at commit `c267f05`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, OCV 5% | 7.407 ns | WNS -1.203 ns, 449 endpoints, TNS -190.9 ns (-2.141 ns on the same placement without the ECO) | runs signoff-16, signoff-14e |
-| Hold, all corners, both modes | 0 ns | -0.086 ns fast (2 endpoints), -0.024 ns typical (1), slow met | run signoff-16 |
+| Core clock, slow corner, OCV 5% | 7.407 ns | WNS -0.912 ns, 256 endpoints, TNS -83.6 ns (-1.203 ns in run signoff-16) | run 32 |
+| Hold, all corners, both modes | 0 ns | -0.192 ns fast (36 endpoints), -0.181 ns typical (12), -0.185 ns slow (2) | run 32 |
 | Placement slack | -0.37 ns | -0.68 ns on the estimate fitted to sign-off (runs 19 and 21; -0.50 ns in run 18; -0.12 ns in run place-14e on the platform's estimate, which was 1.5 ns optimistic) | runs 21, 19, 18, place-14e |
 | Global-route estimate against sign-off, 100 worst endpoints | within 0.3 ns | mean +0.055 ns, 91 of 100 within 0.3 ns, worst -0.412 ns (on the calibration layout itself) | `make estimate-check`, run cal-17 |
 | Row pair rate, sustained workload | 600 cycles | 546 cycles (WINDOW_DEPTH 12) | bench `workload` |
 | Row pair rate, 400 invalid columns | 600 cycles | 580 cycles | bench `invalid` |
 | Row pair rate, depths 12 / 16 / 24 | 600 cycles | 546 / 544 / 542 | `tests/depth_sweep.sh` |
-| Points bit-exact against the model | all runs | 11 of 11 runs, RTL and final netlist | bench, run signoff-16 (gatesim) |
+| Points bit-exact against the model | all runs | 11 of 11 runs, RTL and final netlist | bench, run 32 (gatesim, 22 of 22 items) |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (one more proved equivalent) | `signoff --only bench,mutants`, commit `5ec8531` |
 | Line and branch coverage | 90% | 100% lines, 99.7% branches | `signoff --only coverage`, commit `2d7262e` |
-| Synthesized cells | about 31,000 planned, 62,000 ceiling | 58,288 with SRAMs and abc buffers; signoff's size check passes | `tests/check_cells.sh`, run signoff-16 |
-| Window flop to comparator | 250 um | 67.3 um routed | `flow/window_distance.tcl`, run signoff-16 layout |
-| Scan shift through eight chains | every chain | 8 of 8 chains, 6,931 flops, on the final netlist | `tests/scan_shift.sh`, run signoff-16 layout |
-| Four-state simulation | no unknown control output after reset | passes on the final netlist | `tests/four_state.sh`, run signoff-16 layout |
-| Floorplan and scan targets | plan | all pass on the final database | `flow/check_floorplan.tcl`, run signoff-16 layout |
+| Synthesized cells | about 31,000 planned, 62,000 ceiling | 59,292 with SRAMs and abc buffers; signoff's size check passes | `tests/check_cells.sh`, run 32 |
+| Window flop to comparator | 250 um | 133.0 um routed | `flow/window_distance.tcl`, run 32 layout |
+| Scan shift through eight chains | every chain | 8 of 8 chains, 6,999 flops, on the final netlist | `tests/scan_shift.sh`, run 32 layout |
+| Four-state simulation | no unknown control output after reset | passes on the final netlist | `tests/four_state.sh`, run 32 layout |
+| Floorplan and scan targets | plan | all pass on the final database | `flow/check_floorplan.tcl`, run 32 layout |
 | Global routing overflow | 0 | 0 | runs place-14e, eco-16 |
-| Router markers | 0 | 0 (13th iteration of the ECO's reroute, then two antenna reroutes); sign-off's router check passes | runs eco-16, signoff-16 |
-| Antenna | clean | 1 net (ratio 220.05, limit 200); none after run eco-15 | runs signoff-16, signoff-15 |
-| Slew, load, fanout | Liberty and SDC limits | 238 pins over 1.0 ns slow (22 typical, 8 fast), 10 SRAM outputs over 64 fF (to 90.3 fF); fanout met | run signoff-16 |
-| Clock slew | 150 ps | 22 of 6,931 clock pins over, to 395.7 ps (typical) | run signoff-16 |
-| Static IR drop | 3% | 0.17% VDD, 0.17% VSS | run signoff-16 |
-| LVS | clean | passes (SRAMs as the kit's black boxes) | run signoff-16 |
-| DRC | clean | passes (the kit's main and extra rules; density not checked; SRAMs as black boxes) | run signoff-16 |
-| Power, sustained workload | | 106.1 mW | run signoff-16 |
-| Crossings, equivalence | pass | pass | run signoff-16 |
-| Clock skew, registers | 0.3 ns (own target) | 0.730 ns slow, 0.438 ns fast (three attempts missed it) | `flow/clock_report.tcl`, run signoff-16 layout and SPEF |
-| SRAM clock lead | 0.8 ns planned | 0.725 ns slow, 0.317 ns fast | `flow/clock_report.tcl`, run signoff-16 |
+| Router markers | 0 | 0 after the ECO's full reroute and two antenna reroutes; sign-off's router check passes | run 32 |
+| Antenna | clean | none | run 32 |
+| Slew, load, fanout | Liberty and SDC limits | 41 pins over 1.0 ns slow (5 typical), 2 SRAM outputs over 64 fF (to 77.4 fF); fanout met | run 32 |
+| Clock slew | 150 ps | 13 of 6,999 clock pins over, to 502.6 ps (typical) | run 32 |
+| Static IR drop | 3% | 0.17% (2.06 mV) | run 32 |
+| LVS | clean | passes (SRAMs as the kit's black boxes) | run 32 |
+| DRC | clean | passes (density not checked; SRAMs as black boxes) | run 32 |
+| Power, sustained workload | | 109.6 mW | run 32 |
+| Crossings, equivalence | pass | pass | run 32 |
+| Clock skew, registers | 0.3 ns (own target) | 0.835 ns slow, 0.509 ns fast (four attempts missed it) | `flow/clock_report.tcl`, run 32 layout and SPEF |
+| SRAM clock lead | 0.8 ns planned | 0.757 ns slow, 0.236 ns fast (outside the fast window of 0.25 to 0.60 ns) | `flow/clock_report.tcl`, run 32 |
 
 ## Status
 
@@ -83,7 +79,8 @@ signoff-16), in which placement, macros, grid, routing, power, IR drop,
 DRC, LVS, crossings, equivalence, gate-level simulation, the goals and the
 constraint checks pass. RTL freeze, with the frozen outline.
 `runs/signoff.csv`, written by `make signoff SIGNOFF_ARGS=--record` (the
-sign-off command's own record), holds the figures of run signoff-16.
+sign-off command's own record), holds the figures of run 32's layout
+(recorded with `--only placement,routing,power,slack --record`).
 
 Closed since then, without a whole sign-off run on them yet:
 
@@ -116,7 +113,8 @@ Closed since then, without a whole sign-off run on them yet:
 Open (each is a row of `signoff/pending`, or of the project's own
 targets there):
 
-- setup at the slow corner misses by 1.203 ns (run signoff-16). With the
+- setup at the slow corner misses by 0.912 ns (run 32; 1.203 ns in run
+  signoff-16), through hold cells on a depth lane path. With the
   fitted estimate, the placement stage shows the miss, and later repairs
   are partly undone by legalization in the full window and lane bins
   (`runs/run-21.rst`). The FIFO's head is registered (DR-20), and the lane
@@ -135,10 +133,14 @@ targets there):
   SRAM in that way. A one-bit-a-stage divider (run 29) and one placement
   cluster for each interpolation (run 30) made it worse and are not taken.
   No routing or sign-off run has the clusters yet;
-- hold by 0.086 ns at the fast corner, slew, SRAM output load, one antenna
-  net and the clock slew, with the figures of run signoff-16;
-- the register clock skew is 0.730 ns (slow corner, run signoff-16
-  layout) against the project's own 0.3 ns target, three attempts missed.
+- hold by 0.192 ns at the fast corner (36 endpoints, scan data pins of
+  `u_matcher/cons0_wdata`), 41 slew and 2 SRAM output load misses and 13
+  clock slew misses, with the figures of run 32 (`runs/release-1.0.1.rst`);
+  run 32 has no antenna net;
+- the register clock skew is 0.835 ns slow and 0.509 ns fast (run 32
+  layout; 0.730 ns in run signoff-16) against the project's own 0.3 ns
+  target, and the SRAM clock pins lead the registers by 0.236 ns at the
+  fast corner, below the plan's window of 0.25 to 0.60 ns.
   The cause is now read: 35 clock nets run from one side of an SRAM to the
   other within its width, so the router takes them round it, and the
   register arrivals spread from 2.37 to 3.34 ns on the global-route
@@ -147,21 +149,16 @@ targets there):
   (run 25, a fourth attempt) cut the spread to the 99th percentile by
   0.26 ns but not the latest registers, and made hold worse; a tree built
   per band is the next step (`runs/run-24.rst`, sections 2 and 3);
-- no `make signoff` has yet run to its end from an empty build folder.
-  Run 32, `make signoff` of commit `c267f05` in a fresh clone at 8
-  threads, was in global routing when this was written.
-  Runs 21 and 24 (`make signoff` in fresh clones at 8 threads) passed
-  synthesis, placement, the clock tree and global routing without
-  overflow and were stopped in detailed routing (run 24 at 3,258 markers
-  after eight iterations of about 16 minutes). Detailed routing, the ECO
-  round's full reroute and sign-off together take about eight hours at 8
-  threads on this machine;
+- the clean rebuild: run 32, `make signoff` of commit `c267f05` in a
+  fresh clone with an empty build folder at 8 threads, ran to its end
+  (resumed by make in a second session; about seven hours of machine
+  time) and ends SIGNOFF FAIL with the open items above; it is the
+  layout of release 1.0.1;
 - timing-driven global placement stops in the placer with RSZ-2008 (runs
   place-17b, place-17c and 26), so it stays off;
-- release 1.0 is the layout of run signoff-16, built by the flow of
-  commit `e83dcd5`; the views committed with it are that layout's, so a
-  rebuild by the present flow writes other views, and the `[[rebuilt]]`
-  check then fails until a new release commits them.
+- the committed views are run 32's; a layout built by a later flow
+  writes other views, and the `[[rebuilt]]` check then fails until a new
+  release commits them.
 
 Mutants that survive the bench are listed in the run record
 `runs/function.rst`.
