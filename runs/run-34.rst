@@ -187,5 +187,5 @@ round had read -0.36 ns. The worst paths run from the lane 0 target
 registers into the window control and the window slot clock gates'
 enables (-0.53 ns): on them an ``sg13g2_o21ai_1`` drives 0.057 pF and an
 ``sg13g2_a21oi_2`` 0.132 pF of lane wire (0.72 and 0.83 ns), and a slot
-gate's enable is captured at the gate, 1.77 ns before the registers that
-it clocks. Further figures follow in this record.
+gate's enable is captured at the gate, 1.70 ns before the registers that
+it clocks (their mean, 3.58 ns, against 1.88 ns). Further figures follow in this record.

@@ -95,6 +95,8 @@ run-38    (22)    12    grt   stopped   stopped  stopped   stopped  not run not 
 run-36    3b879bc 12    place -0.98     -82.7    not run   not run  not run 1.791
 run-36    3b879bc 12    cts   -1.22     -118.6   0.05 (3)  not run  not run 1.889
 run-36    3b879bc 12    grt   -0.53 (4) -33.6    -0.03 (4) 0        not run 1.896
+run-32    c267f05 12    drt   not read  not read not read  0        0       not read
+run-32    c267f05 12    final -0.912    -83.6    -0.192    0        0 (7)   1.171 (24)
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -190,6 +192,10 @@ extraction, with a delay cell on each pin that the hold repair left
 under its 0.08 ns margin (21 pins, none left on the repair's estimate;
 not rerouted; ``run-34.rst``, section 4; commit deb03cb).
 
+(24) Cell area without the SRAMs, as sign-off reads it (run 32, the
+whole ``make signoff`` of commit c267f05 from an empty build folder;
+``release-1.0.1.rst``).
+
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst
 paths, and run place-07 is the first to meet both the placement slack
@@ -210,10 +216,11 @@ and the whole sign-off runs signoff-14e, signoff-15 and signoff-16),
 ``cal-17.rst`` (the wire estimate fitted to sign-off, placement and ECO
 trials), ``run-18.rst`` (runs 18 to 20 and the legalization trials),
 ``run-21.rst`` (the clean rebuild run 21, runs 22 and 23 and more
-legalization trials), ``run-34.rst`` (run 32's route stage, runs 34 to 36: clock trees by
-band and the second global-route repair round), ``release-1.0.rst``
-(the release record) and
+legalization trials), ``run-34.rst`` (run 32's route stage, runs 34 to 38: clock trees by
+band, the second global-route repair round, hold delay cells),
+``release-1.0.rst`` and ``release-1.0.1.rst`` (the release records, the
+latter with run 32's sign-off) and
 ``function.rst`` for the function checks. The layout picture
 ``place.png`` is that of run place-07, and ``route.png`` that of the
-final database of run signoff-16, the release 1.0 layout (``flow/layout_image.tcl``, scaled to
+final database of run 32, the release 1.0.1 layout (``flow/layout_image.tcl``, scaled to
 1,000 pixels and 64 colours with ImageMagick's ``convert``).
