@@ -188,4 +188,22 @@ registers into the window control and the window slot clock gates'
 enables (-0.53 ns): on them an ``sg13g2_o21ai_1`` drives 0.057 pF and an
 ``sg13g2_a21oi_2`` 0.132 pF of lane wire (0.72 and 0.83 ns), and a slot
 gate's enable is captured at the gate, 1.70 ns before the registers that
-it clocks (their mean, 3.58 ns, against 1.88 ns). Further figures follow in this record.
+it clocks (their mean, 3.58 ns, against 1.88 ns).
+
+Detailed routing ended without a marker after its 16th iteration (run 32:
+none after its tenth). On the routed database and its extraction, before
+the ECO round's repair:
+
+====================== ============= =============
+Figure                 Run 32        Run 36
+====================== ============= =============
+Setup, slow (ns)       -0.424        -0.185
+Hold, fast (ns)        -0.253        -0.057
+Hold, typical (ns)     -0.207        -0.010
+Hold, slow (ns)        -0.163        +0.029
+Slew and load misses   24            1
+====================== ============= =============
+
+The ECO round's hold repair left no pin under its margin, so the new
+delay cell pass found none. The run was in the ECO round's reroute when
+this was written; it is resumed by ``make signoff`` in its clone.
