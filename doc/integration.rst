@@ -23,6 +23,15 @@ signoff-16, unless the text names another source. Release 1.0 (tag
 ``v1.0``) delivers that database and the views written from it. The
 block is not signed off (section 8.3).
 
+Release 1.0.1 (branch ``release-1.0.1``) replaces those views with the
+ones written from the final database of run 32, the rebuild of the same
+design from a fresh clone by the flow of commit c267f05. Its outline,
+pins and supply connection are those given here, and its RTL has the
+target FIFO head registers of design review finding DR-20, so its eight
+scan chains hold 6,999 flops (6,931 here); its timing, power and open items are given in the Howlite-PME
+release 1.0.1 record, sections 2 and 3, and this datasheet's timing and
+power figures have not yet been rewritten from it.
+
 1.1 Outline
 -----------
 
