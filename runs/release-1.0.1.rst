@@ -82,4 +82,34 @@ run from ``u_cons0/rd_data`` to the scan data pins of
 3 Verdict
 =========
 
-The release run's verdict follows here when it has ended.
+The release run (``signoff run signoff/howlite.toml --release`` at 7
+threads, on release commit 6d5a711 in run 32's clone and build folder)
+ends ``SIGNOFF FAIL howlite (not signed off)``: 28 groups pass, and
+slack, clocks and electrical fail, as each is still open (a release run
+allows no open item). Frozen, levels and faults have nothing to judge.
+The ``[[rebuilt]]`` group passes its three items: the committed LEF and
+slow and fast Liberty views equal those that ``make views`` wrote. The
+record group passes all 18 items against ``runs/signoff.csv``, and the
+antenna group passes with no pending row. The release's DRC ran the
+kit's main deck only, with the note that the extra rules are not run for
+a release of over 10,000 cells; run 32's whole sign-off ran both and
+passed.
+
+==================== ============================= =========================
+Group                Result                        Figure
+==================== ============================= =========================
+slack                fail (29 of 36 items)         setup -0.912 ns, hold
+                                                   -0.192 ns
+electrical           fail (11 of 19 items)         41 slew pins (slow),
+                                                   2 SRAM outputs over 64 fF
+clocks               fail (14 of 16 items)         13 clock pins over 150 ps
+                                                   (typical, to 502.6 ps)
+rebuilt              pass (3 of 3 items)           LEF, slow and fast Liberty
+record               pass (18 of 18 items)         figures of run 32
+antenna, drc, lvs    pass                          no violation
+==================== ============================= =========================
+
+Each open item, with its figure, is a row of ``signoff/pending``; the
+project's own register skew (0.835 ns slow, 0.509 ns fast against
+0.3 ns) and SRAM clock lead (0.236 ns fast, below 0.25 ns) are missed as
+well. Release 1.0.1 is therefore delivered as not signed off.
