@@ -22,8 +22,11 @@ limits.
 build folder: `make signoff` of commit `c267f05` at 8 threads (run 32,
 resumed by make across two sessions), then `make views` once, the LEF
 and the slow and fast Liberty views committed under `views/`, and the
-release sign-off run (`runs/release-1.0.1.rst`). The release commit is on
-the branch `release-1.0.1`, with the flow of `c267f05` unchanged. The
+release sign-off run (`runs/release-1.0.1.rst`). The release commit is
+`6d5a711` (tag `v1.0.1`, branch `release-1.0.1`), with the flow of
+`c267f05` unchanged. Its release run (`signoff run --release`) ends
+SIGNOFF FAIL on the open slack, clocks and electrical items, and its
+`[[rebuilt]]` views, recorded figures and antenna check pass. The
 design is **not signed off**: run 32 ends SIGNOFF FAIL, with setup, hold,
 slew, SRAM output load and clock slew open (`signoff/pending`) and the
 project's own register skew and SRAM clock lead missed; its antenna,
@@ -35,7 +38,8 @@ folder (`runs/release-1.0.rst`).
 The figures below come from run 32 (commit `c267f05`) unless a row names
 another run. The function figures come from commit `2d7262e`, the mutant
 figures from commit `5ec8531`. `.ci/run` passed 10 of 10 steps in a clean
-clone with an empty HOME at commit `c267f05`.
+clone with an empty HOME at commit `014d587` (and at `c267f05`, the flow
+of release 1.0.1).
 
 The flow on this branch has changed since `c267f05`: one clock tree per
 band (`983a9f0`), two global-route repair rounds (`3b879bc`) and delay
