@@ -3,7 +3,8 @@
 # ============================================================================
 
 # First half of the ECO round, on extracted parasitics: fillers out, clock
-# fanout split and far clock leaf buffers moved, antenna diodes, slew, hold
+# fanout split, far clock leaf buffers moved and early clock branches
+# delayed, antenna diodes, slew, hold
 # and setup repair, and the new and resized cells legalized around locked
 # cells. The global router updates the guides of the changed nets. The
 # edits drop the wires of the nets that they touch and keep every other
@@ -218,6 +219,18 @@ foreach inst [$block getInsts] {
   incr leaf_moved
 }
 puts "ECO clock leaf buffers moved: $leaf_moved"
+
+# Early gated branches get a buffer chain at their top, so that the register
+# skew of clk keeps inside 0.24 ns at the slow corner, 0.06 ns inside the
+# 0.3 ns target for the reroute and extraction that follow. On run 36's
+# routed database (slow corner, its own extraction) this put 14 sg13g2_buf_2
+# in front of 8 clock gates and took the register arrivals from 2.924 to
+# 3.432 ns to 3.207 to 3.430 ns, with hold at the fast corner from -0.057 to
+# +0.004 ns and setup unchanged (-0.185 ns).
+stamp "clock skew"
+set skew_window 0.24
+set skew_buffer sg13g2_buf_2
+source $flow_dir/eco_clock_skew.tcl
 
 # Run eco-14 let repair upsize buffers to sg13g2_buf_16, 12 um wide; with
 # every other cell locked, legalization found no room for 158 of them near
