@@ -4,9 +4,9 @@
 
 # First half of the ECO round, on extracted parasitics: fillers out, clock
 # fanout split, far clock leaf buffers moved and early clock branches
-# delayed, antenna diodes, slew, hold
-# and setup repair, and the new and resized cells legalized around locked
-# cells. The global router updates the guides of the changed nets. The
+# delayed, antenna diodes, slew, buffers after weak drivers on failing
+# setup paths, hold and setup repair, and the new and resized cells
+# legalized around locked cells. The global router updates the guides of the changed nets. The
 # edits drop the wires of the nets that they touch and keep every other
 # wire; flow/eco_route.tcl reroutes the nets listed in NETS in a session of
 # its own, so that a change to routing restarts there.
@@ -252,6 +252,18 @@ stamp "slew and load"
 unset_case_analysis [get_ports test_mode]
 repair_design -verbose
 set_case_analysis 0 [get_ports test_mode]
+
+# Weak drivers of long lane nets on failing paths get a buffer at their pin.
+# On run 36's routed database (after the clock skew step) 50 buffers took
+# setup at the slow corner from -0.185 to +0.027 ns on the estimate, TNS from
+# -0.68 ns to 0; 17 buffers with a margin of 0.2 ns and a slew of 0.3 ns
+# gave +0.018 ns.
+stamp "setup buffers"
+set setup_buffer_margin 0.3
+set setup_buffer_slew 0.25
+set setup_buffer_cell sg13g2_buf_4
+source $flow_dir/eco_setup_buffers.tcl
+
 stamp hold
 # Run signoff-16 found -0.086 ns at the fast corner after a round that met
 # a 0.05 ns margin on its own parasitics, then scaled to 0.88 at that
