@@ -17,20 +17,15 @@ SRAMs. The function, ports and registers are given in the Howlite-PME
 interface specification, and the structure and floorplan in the
 Howlite-PME implementation plan.
 
-Every figure in this datasheet comes from the final database of commit
-e83dcd5 (ECO round eco-16) and the whole sign-off run on it, run
-signoff-16, unless the text names another source. Release 1.0 (tag
-``v1.0``) delivers that database and the views written from it. The
-block is not signed off (section 8.3).
-
-Release 1.0.1 (branch ``release-1.0.1``) replaces those views with the
-ones written from the final database of run 32, the rebuild of the same
-design from a fresh clone by the flow of commit c267f05. Its outline,
-pins and supply connection are those given here, and its RTL has the
-target FIFO head registers of design review finding DR-20, so its eight
-scan chains hold 6,999 flops (6,931 here); its timing, power and open items are given in the Howlite-PME
-release 1.0.1 record, sections 2 and 3, and this datasheet's timing and
-power figures have not yet been rewritten from it.
+Every figure in this datasheet comes from the final database of run 32
+(``make signoff`` of commit c267f05 in a fresh clone with an empty build
+folder) and its whole sign-off run, delivered as release 1.0.1 (tag
+``v1.0.1``, commit 6d5a711), unless the text names another source.
+Release 1.0 (tag ``v1.0``) delivered an earlier database, that of run
+signoff-16. The RTL of run 32 has the target FIFO head registers of
+design review finding DR-20, and its eight scan chains hold 6,999 flops.
+The block is not signed off (section 8.3, and the Howlite-PME release
+1.0.1 record, sections 2 and 3).
 
 1.1 Outline
 -----------
@@ -57,9 +52,9 @@ four tiers high (Howlite-PME implementation plan, section 7.2).
 The chip team receives the files listed below. The flow's view step
 writes them from the final database and sign-off's extraction, except
 the pin-order file, which is generated from the RTL port list. The LEF
-and the slow and fast Liberty views of release 1.0 are committed under
-``views/``; the other files are written again by ``make views`` from the
-release database and are not committed (section 4.3).
+and the slow and fast Liberty views of release 1.0.1 are committed
+under ``views/``; the other files are written again by ``make views``
+from the release database and are not committed (section 4.3).
 
 ========================= ============================================================
 File                      Contents
@@ -90,8 +85,8 @@ R0. Its south edge then faces the two phase sources and the point sink,
 and its west edge the APB master and the clock and reset sources. The
 north and east edges carry no signal pin.
 
-The LEF obstructs Metal1 to Metal5 from x = 0 to x = 2,157.745 um over
-the full height. The last 7.535 um of the outline on the east are
+The LEF obstructs Metal1 to Metal5 from x = 0 to x = 2,158.705 um over
+the full height. The last 6.575 um of the outline on the east are
 therefore not obstructed on these layers, and the chip's DRC of the
 assembled layout must cover them. TopMetal1 carries nothing
 but the supply straps, which the LEF gives as pins, so it has no
@@ -180,31 +175,35 @@ logic of its own.
 
 The insertion delay from each clock pin to the register clock pins is
 listed below. It was measured by the project's clock report on the final
-database with the sign-off extraction of run signoff-16 and the
+database of run 32 with that run's sign-off extraction and the
 functional constraints. The figures are late arrivals with the 5%
-derate. The slow and fast rows repeat the project's own check of run
-signoff-16, and the typical row was measured the same way for this
-datasheet.
+derate. The slow and fast rows repeat the project's own check of run 32.
+The typical row was measured the same way for this datasheet, with the
+typical libraries and the typical extraction.
 
 ======== ====== =========== ========== ======= ======= ======= ========
 Corner   Clock  Registers   Earliest   Mean    Latest  Skew    SRAM lead
 ======== ====== =========== ========== ======= ======= ======= ========
-slow     clk    6,741       2.160      2.435   2.890   0.730   0.725
-slow     pclk   190         0.892      0.954   1.075   0.183
-typical  clk    6,741       1.370      1.559   1.919   0.549   0.466
-typical  pclk   190         0.564      0.607   0.687   0.124
-fast     clk    6,741       0.935      1.072   1.373   0.438   0.317
-fast     pclk   190         0.380      0.410   0.462   0.082
+slow     clk    6,809       2.251      2.565   3.086   0.835   0.757
+slow     pclk   190         0.896      0.957   1.070   0.174
+typical  clk    6,809       1.417      1.634   2.052   0.635   0.488
+typical  pclk   190         0.568      0.614   0.698   0.130
+fast     clk    6,809       0.954      1.118   1.463   0.509   0.335
+fast     pclk   190         0.385      0.421   0.480   0.095
 ======== ====== =========== ========== ======= ======= ======= ========
 
 All values are in ns. The slow corner is 1.08 V and 125 C, typical
 1.20 V and 25 C, and fast 1.32 V and -40 C. Skew is the spread from
 earliest to latest register. The eight SRAM clock pins of clk are placed
-ahead of the register mean on purpose (SRAM lead), since the SRAM inputs
-need a long hold time. The register skew of clk misses the project's
-own target of 0.3 ns (section 8.3). The clk port registers stay within
-0.402 ns of the arrival that the port budgets count from (section 4.1),
-inside sign-off's limit of 0.5 ns.
+ahead of the register mean on purpose, since the SRAM inputs need a long
+hold time. SRAM lead is the register mean less the mean arrival of the
+eight SRAM clock pins. At the fast corner the latest SRAM clock pin leads
+the register mean by only 0.236 ns, below the project's planned window
+of 0.25 to 0.60 ns, while at the slow corner every SRAM clock pin lies
+inside its window of 0.50 to 1.10 ns. The register skew of clk misses
+the project's own target of 0.3 ns at every corner (section 8.3). The
+clk port registers stay within 0.490 ns of the arrival that the port
+budgets count from (section 4.1), inside sign-off's limit of 0.5 ns.
 
 4 Port timing
 =============
@@ -232,11 +231,12 @@ Scan, chain 7          scan_in[7],          pclk     3.0 / 0.0      3.7 / 0.0
 ====================== ==================== ======== ============== ==============
 
 The budgets count from the clock arrival that sign-off takes as the mean
-of the block's registers, given below for run signoff-16. An input
+of the block's registers, given below for run 32. An input
 budget of 3.0 ns leaves the chip 3.0 ns from that edge to the pin, and
 an output budget of 3.7 ns is the time that the chip keeps from the pin
 to its capturing edge. The min values of 0.0 ns let an input change at
-the edge itself and ask no hold time of the chip's capturing register.
+the edge itself and ask no hold time of the chip's capturing register,
+except at the three inputs whose hold misses are given in section 4.2.
 The chip's interface registers should therefore be clocked at this
 arrival. An offset between the two moves margin from setup to hold or
 back.
@@ -246,9 +246,9 @@ Corner      clk (ns)     pclk (ns)    Largest port register offset (ns)
 ----------- ------------ ------------ ----------------------------------
 \                                     clk              pclk
 =========== ============ ============ ================ =================
-slow        2.298        0.893        0.402            0.109
-typical     1.469        0.567        0.306            0.073
-fast        1.007        0.382        0.237            0.046
+slow        2.443        0.911        0.490            0.056
+typical     1.557        0.585        0.393            0.043
+fast        1.065        0.401        0.324            0.033
 =========== ============ ============ ================ =================
 
 rst_n and presetn have no clocked budget. They are bounded by a maximum
@@ -263,75 +263,88 @@ on each side, and every other port keeps its functional budget.
 ----------------------
 
 The worst slack of each port group in the functional mode is given
-below, against the budgets of section 4.1. It was measured on the final
-database with the sign-off extraction and reference arrivals of run
-signoff-16, and agrees with the port items of that run. Every port
-meets its budget at every corner.
+below, against the budgets of section 4.1. It was measured for this
+datasheet on sign-off's export of the final database of run 32, with
+that run's sign-off extraction and reference arrivals, one corner and
+mode to a timing session. The output slacks, the reference arrivals and
+the port hold misses agree with sign-off's own items of run 32. Every
+port meets its setup budget at every corner. Hold is missed at three
+ports, shown as negative values in the table.
 
 ================== ========= ========= ========= ========= ========= =========
 Group              Setup (ns)                     Hold (ns)
 ------------------ ----------------------------- -----------------------------
 \                  slow      typical   fast      slow      typical   fast
 ================== ========= ========= ========= ========= ========= =========
-Camera inputs      1.203     2.398     3.050     0.298     0.175     0.082
-m_point_tready     0.085     1.690     2.589     0.927     0.533     0.298
-Camera tready      2.363     2.844     3.057     0.843     0.468     0.263
-Point outputs      1.822     2.495     2.867     0.337     0.179     0.097
-APB inputs         6.168     7.854     8.787     0.324     0.188     0.109
-APB outputs        8.415     9.197     9.647     0.402     0.227     0.129
-scan_in            2.074     2.944     3.399     0.339     0.187     0.095
-scan_out           1.735     2.415     2.774     0.560     0.321     0.191
-rst_n, presetn     6.979     7.150     7.242
+Camera inputs      2.065     2.898     3.365     0.272     0.075     -0.023
+m_point_tready     0.373     1.831     2.687     0.546     0.318     0.183
+Camera tready      2.473     2.802     2.990     0.449     0.239     0.130
+Point outputs      1.986     2.592     2.933     0.331     0.176     0.096
+APB inputs         6.077     7.795     8.731     0.337     0.191     0.106
+APB outputs        8.889     9.502     9.852     0.408     0.223     0.119
+scan_in            2.462     3.164     3.526     0.093     -0.029    -0.088
+scan_out           1.657     2.345     2.733     0.669     0.364     0.204
+rst_n, presetn     6.967     7.144     7.238
 ================== ========= ========= ========= ========= ========= =========
 
 Unlike the other stream inputs, m_point_tready passes logic before its
 registers, since it enables the load of the output stage and its skid
-buffer (more than 200 registers). It has the least setup margin, 0.085 ns
+buffer (more than 200 registers). It has the least setup margin, 0.373 ns
 at the slow corner. The reset row gives the slack against the bound of
-7.407 ns. In scan shift mode the scan ports keep at least
-29.287 ns of setup slack and 0.095 ns of hold slack over all corners.
+7.407 ns.
+
+The hold misses are s_left_tdata[13] (-0.023 ns) and s_left_tdata[11]
+(-0.013 ns) at the fast corner, each into its capture register in the
+left row writer, and scan_in[1] into the scan data pin of
+u_matcher/disp_fb[11] (-0.029 ns typical, -0.088 ns fast). These inputs
+must therefore stay stable for that time after the reference arrival of
+section 4.1 (section 8.3). In scan shift mode the scan ports keep at
+least 29.570 ns of setup slack over all corners, and their hold slacks
+are those of the functional mode, with the same miss at scan_in[1].
 
 4.3 Timing views
 ----------------
 
-The Liberty views of release 1.0 were written by ``make views`` from the
-final database of run signoff-16 and sign-off's extraction of it, one
-corner a session, and checked against the netlist, the LEF and the
-pin-order file by ``tests/check_views.py``. The chip's timing must use
-them. Their arcs count from the clock pins, so they include the block's
-clock insertion delay, and they leave the clock ports undriven, so that
-the chip's own clock driver is counted once. The worst arc of each port
-group is given below, in ns; clock-to-output is at a load of 23.4 fF
-(the second point of the load table).
+The Liberty views of release 1.0.1 were written by ``make views`` from
+the final database of run 32 and sign-off's extraction of it, one corner
+a session, and checked against the netlist, the LEF and the pin-order
+file by ``tests/check_views.py``. The chip's timing must use them. Their
+arcs count from the clock pins, so they include the block's clock
+insertion delay, and they leave the clock ports undriven, so that the
+chip's own clock driver is counted once. The worst arc of each port
+group is given below, in ns. Clock-to-output is read at the second point
+of each pin's load table, which is 23.4 fF for most outputs and 46.8 fF
+for scan_out and for m_point_tdata[1], [2], [24], [27], [28] and [29].
 
 ========================== ======== ======== ========
 Arc                        slow     typical  fast
 ========================== ======== ======== ========
-clk insertion, min / max   1.121 /  0.757 /  0.551 /
-                           2.351    1.637    1.203
-pclk insertion, min / max  0.685 /  0.437 /  0.303 /
-                           0.854    0.552    0.378
-Camera inputs, setup       0.743    0.303    0.083
-Camera inputs, hold        1.301    0.885    0.660
-m_point_tready, setup      1.831    0.996    0.538
-m_point_tready, hold       0.633    0.501    0.433
-APB inputs, setup          3.269    1.932    1.190
-APB inputs, hold           0.229    0.153    0.119
-scan_in, setup             0.116    0.016    -0.027
-scan_in, hold              1.258    0.872    0.652
-Camera tready, clock to Q  3.061    1.940    1.326
-Point outputs, clock to Q  3.104    2.007    1.383
-APB outputs, clock to Q    2.679    1.656    1.074
-scan_out, clock to Q       3.660    2.352    1.631
+clk insertion, min / max   1.235 /  0.821 /  0.588 /
+                           2.636    1.825    1.324
+pclk insertion, min / max  0.703 /  0.451 /  0.316 /
+                           0.871    0.577    0.407
+Camera inputs, setup       -0.302   -0.301   -0.295
+Camera inputs, hold        1.487    1.062    0.813
+m_point_tready, setup      1.324    0.730    0.362
+m_point_tready, hold       1.238    0.847    0.628
+APB inputs, setup          3.319    1.954    1.210
+APB inputs, hold           0.246    0.179    0.148
+scan_in, setup             0.467    0.275    0.173
+scan_in, hold              1.661    1.172    0.883
+Camera tready, clock to Q  3.051    2.034    1.454
+Point outputs, clock to Q  3.205    2.054    1.406
+APB outputs, clock to Q    2.261    1.398    0.909
+scan_out, clock to Q       3.947    2.539    1.739
 ========================== ======== ======== ========
 
-The hold arcs of the camera inputs and scan_in exceed 0.65 ns at every
+The hold arcs of the camera inputs and scan_in exceed 0.8 ns at every
 corner because the block's registers are clocked one insertion delay
-after the pin: a chip that clocks its own launching registers from the
+after the pin. For the same reason the setup arcs of the camera inputs
+are negative. A chip that clocks its own launching registers from the
 same root without that delay must delay the data or balance the clocks
 (section 4.1 gives the budgets against the mean arrival instead). The
 figures are the worst table values of each group as the view files
-give them, not the result of a timing run; the typical view is not
+give them, not the result of a timing run. The typical view is not
 committed and is written by ``make views``.
 
 5 Resets
@@ -394,17 +407,18 @@ and 10).
 Every flop of both domains is a scan flop. The flops form eight chains,
 seven on clk and one on pclk, as listed below. No chain crosses clocks.
 
-======= ======= =========== ============ ============
-Chain   Clock   Input       Output       Flops
-======= ======= =========== ============ ============
-0 to 6  clk     scan_in[n]  scan_out[n]  963 each
-7       pclk    scan_in[7]  scan_out[7]  190
-Total                                    6,931
-======= ======= =========== ============ ============
+============= ======= =========== ============ ============
+Chain         Clock   Input       Output       Flops
+============= ======= =========== ============ ============
+0, 3          clk     scan_in[n]  scan_out[n]  972 each
+1, 2, 4 to 6  clk     scan_in[n]  scan_out[n]  973 each
+7             pclk    scan_in[7]  scan_out[7]  190
+Total                                          6,999
+============= ======= =========== ============ ============
 
 The lengths are those stitched by the flow's placement stage and traced
-on the final netlist by the scan shift check of run signoff-16, which
-found no inversion on any chain. A full load takes 963 shift cycles.
+on the final netlist of run 32 by the project's scan shift check, which
+found no inversion on any chain. A full load takes 973 shift cycles.
 
 To shift, scan_en and test_mode are held at 1, both clocks run at 40 ns
 (25 MHz), and rst_n and presetn are held high. test_mode opens every
@@ -413,41 +427,41 @@ reset synchronizers. In functional operation scan_en and test_mode must
 be held low, and the scan_out bits carry no function.
 
 The scan shift check simulated a pattern through all eight chains on the
-final netlist and passed. Shift timing was signed off in run signoff-16
-with setup met at every corner, but one internal scan hop misses hold
-(section 8.3).
+final netlist of run 32 and passed. Run 32's sign-off timed the shift
+mode at every corner. Setup is met, but hold is missed on the scan data
+pins of several internal scan hops and at scan_in[1] (section 8.3).
 
 7 Power and IR drop
 ===================
 
 The power of the sustained workload is listed below. Sign-off computed
-it in run signoff-16 at the typical corner (1.20 V, 25 C) on the typical
+it in run 32 at the typical corner (1.20 V, 25 C) on the typical
 extraction.
 
 =========================== ==============
 Item                        Power (mW)
 =========================== ==============
-Total                       106.1
-Internal                    75.3
-Switching                   30.8
-Leakage                     0.018
-Clock network               40.7
-Sequential cells            31.9
-Combinational cells         19.7
+Total                       109.6
+Internal                    77.0
+Switching                   32.5
+Leakage                     0.019
+Clock network               42.1
+Sequential cells            32.5
+Combinational cells         21.2
 SRAMs                       13.7
 =========================== ==============
 
 The activity comes from the bench's workload run, the sustained workload
 of the Howlite-PME interface specification (section 11), with clk at
 7.408 ns and pclk at 20 ns. It was simulated without cell delays, so
-glitch power is left out. It annotated every one of the 231,533 pins.
-Over the run, which lasts 59,861 ns, the block uses 6,351.5 nJ.
+glitch power is left out. It annotated every one of the 236,315 pins.
+Over the run, which lasts 59,861 ns, the block uses 6,559.3 nJ.
 
-The static IR drop of run signoff-16 is 0.17% on each rail (VDD 0.166%,
-2.0 mV, VSS 0.174%, 2.08 mV), against a limit of 3%. It was computed at
-1.20 V with the instance power of the workload and an ideal supply on
-every TopMetal1 strap. That is the block's own share, and the chip's
-grid above adds its own drop. Dynamic drop was not analysed.
+The static IR drop of run 32 is 0.17% on each rail (VDD 0.166%, 1.99 mV,
+VSS 0.172%, 2.06 mV), against a limit of 3%. It was computed at 1.20 V
+with the instance power of the workload and an ideal supply on every
+TopMetal1 strap. That is the block's own share, and the chip's grid
+above adds its own drop. Dynamic drop was not analysed.
 
 8 Limits of the data
 ====================
@@ -471,7 +485,7 @@ The following figures rest on an estimate.
 8.2 Not checked
 ---------------
 
-The following were not checked in run signoff-16.
+The following were not checked in run 32.
 
 * DRC and LVS treat the SRAMs as the kit's black boxes and do not check
   inside them. Both pass on the rest of the layout.
@@ -487,37 +501,51 @@ The following were not checked in run signoff-16.
 8.3 Open items
 --------------
 
-The block is **not signed off**. Run signoff-16 ends ``SIGNOFF OPEN``:
-25 groups pass, no group fails, and antenna, slack, clocks and
-electrical stay open. The open items of the sign-off list are given
-below.
+The block is **not signed off**. Run 32 ends ``SIGNOFF FAIL``. 25 groups
+pass, among them DRC, LVS, IR drop, equivalence and gate-level
+simulation, and slack, clocks and electrical stay open. Three groups
+fail on the records of the rebuild rather than on the layout. Antenna
+fails only because its row in the list of open items names nothing that
+fails, since the layout has no antenna violation. Rebuilt stopped with
+an error because the views had not yet been written when it ran, and
+record fails because the recorded figures were still those of run
+signoff-16. The release run on commit 6d5a711 passes antenna, rebuilt
+and record, and ends ``SIGNOFF FAIL`` on slack, clocks and electrical
+alone (Howlite-PME release 1.0.1 record, section 3). The open items of
+the sign-off list and the project's own clock targets are given below.
 
-=================== =============================================== ===========
-Class               Figure (run signoff-16)                         Limit
-=================== =============================================== ===========
-Setup               -1.203 ns in the functional mode at the slow    0 ns
-                    corner, 449 of 14,485 endpoints, TNS
-                    -190.9 ns, on the lane result paths. Met at
-                    the typical and fast corners and in shift
-Hold                -0.086 ns at the fast corner (2 endpoints) and  0 ns
-                    -0.024 ns at typical (1), both modes, on the
-                    scan data pin of a lane result shadow register
-Slew                238 pins over at the slow corner (22 typical,   1.0 ns
-                    8 fast), worst 1.991 ns, led by the test_mode
-                    net to the clock gates' test enables
-Load                10 SRAM data outputs over at the slow corner,   64 fF
-                    to 90.3 fF (u_disp0 A_DOUT[14])
-Antenna             1 net, u_matcher/u_consistency/disparity[62]    ratio 200
-                    on Metal2, ratio 220.05
-Clock slew          22 of 6,931 clock pins over at the typical      150 ps
-                    corner, to 395.7 ps
-Register skew       0.730 ns slow and 0.438 ns fast, the project's  0.3 ns
+=================== =============================================== ===============
+Class               Figure (run 32)                                 Limit
+=================== =============================================== ===============
+Setup               -0.912 ns in the functional mode at the slow    0 ns
+                    corner, 256 of 14,621 endpoints, TNS -83.6 ns,
+                    from u_depth_ctrl.rd_data_bank to the depth
+                    lane fb registers. Met at the typical and fast
+                    corners and in shift
+Hold                -0.192 ns at the fast corner (36 endpoints),    0 ns
+                    -0.181 ns at typical (12) and -0.185 ns at
+                    slow (2), both modes, worst on the scan data
+                    pins of u_matcher/cons0_wdata fed from
+                    u_cons0/rd_data
+Slew                41 pins over at the slow corner (5 typical,     1.0 ns
+                    none fast), worst 1.985 ns at _09046_/B
+Load                2 SRAM data outputs over at the slow corner     64 fF
+                    (1 typical), to 77.4 fF (u_disp0 A_DOUT[51])
+Clock slew          13 of 6,999 clock pins over at the typical      150 ps
+                    corner, to 502.6 ps (u_matcher/cons0_wdata[16])
+Register skew       0.835 ns slow and 0.509 ns fast, the project's  0.3 ns
                     own target
-=================== =============================================== ===========
+SRAM clock lead     0.236 ns for the latest SRAM clock pin at the   0.25 to 0.60 ns
+                    fast corner, the project's own window
+=================== =============================================== ===============
 
-Note that the port figures of section 4.2 meet their budgets, but the
-setup miss inside the block means that it does not yet run at 135 MHz at
-the slow corner. The hold miss is on a scan data pin, which loads only
-while scan_en is high, and sign-off times it in both modes. A later run
-replaces these figures, and only a run that ends ``SIGNOFF PASS`` signs
-the block off.
+Note that every port meets its setup budget (section 4.2), but the setup
+miss inside the block means that it does not yet run at 135 MHz at the
+slow corner. Of the 36 hold misses at the fast corner, 26 are on scan
+data pins, which load only while scan_en is high, and sign-off times
+them in both modes. The other 10 are on data pins. Eight of them run from
+the lanes' result_column registers to the interpolators' column_1
+registers (to -0.106 ns), and two are the camera inputs s_left_tdata[11]
+and [13] of section 4.2. At the typical corner one data pin misses
+(-0.068 ns), and at the slow corner only scan data pins miss. Only a run
+that ends ``SIGNOFF PASS`` signs the block off.

@@ -42,7 +42,8 @@ The steps were, all in one clone and one build folder at 8 threads:
 
 ``make signoff`` ended ``SIGNOFF FAIL howlite (not signed off)``: 25
 groups passed; antenna failed only because its pending row named nothing
-that failed, rebuilt because the committed views were release 1.0's, and
+that failed, rebuilt with an error because the views had not been
+written yet (no build/flow/views/howlite.lef when it ran), and
 record because ``runs/signoff.csv`` held run signoff-16's figures; slack,
 clocks and electrical were open. The project's own checks then failed on
 the clock report only (scan shift through eight chains and the
