@@ -38,13 +38,17 @@ folder (`runs/release-1.0.rst`).
 The figures below come from run 32 (commit `c267f05`) unless a row names
 another run. The function figures come from commit `2d7262e`, the mutant
 figures from commit `5ec8531`. `.ci/run` passed 10 of 10 steps in a clean
-clone with an empty HOME at commit `014d587` (and at `c267f05`, the flow
+clone with an empty HOME at commit `6b0263e` (and at `c267f05`, the flow
 of release 1.0.1).
 
 The flow on this branch has changed since `c267f05`: one clock tree per
-band (`983a9f0`), two global-route repair rounds (`3b879bc`) and delay
-cells for the hold misses that the ECO's repair leaves (`deb03cb`). No
-whole run of it has ended yet; run 36 is in progress (section Status).
+band (`983a9f0`), two global-route repair rounds (`3b879bc`), delay
+cells for the hold misses that the ECO's repair leaves (`deb03cb`), and
+in the ECO round buffer chains at the top of early gated clock branches
+(`9d3a582`) and buffers after weak drivers on failing setup paths
+(`e476354`); `make signoff` writes the views before the whole run
+(`6b0263e`). No whole run of it has ended yet; runs 40 and 41 are in
+progress (section Status, `runs/run-39.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -101,9 +105,10 @@ Closed since then, without a whole sign-off run on them yet:
   the supply pins on the TopMetal1 straps, SPEF and SDC per corner and
   mode, the netlist that sign-off proved equivalent, and
   `tests/check_views.py`, which holds them and the pin-order file to the
-  same ports; the LEF and the slow and fast Liberty of release 1.0 are
+  same ports; the LEF and the slow and fast Liberty of release 1.0.1 are
   committed under `views/` and listed as `[[rebuilt]]` views; the
-  integration datasheet `doc/integration.rst`;
+  integration datasheet `doc/integration.rst`, with the figures of
+  release 1.0.1 (run 32);
 - the wire estimate of placement, clock tree and global routing fitted to
   sign-off's extraction (`flow/set_rc.tcl`, plan section 6.1, run cal-17),
   sign-off's Liberty in the flow, the ECO's extraction as sign-off's, hold
@@ -230,16 +235,18 @@ between routing and the finishing steps (`make eco-repair`: clock fanout
 split, antenna diodes, slew, hold and setup repair on the routed database
 with sign-off's extraction at the slow, typical and fast corners; then
 `make eco`: every signal wire removed and the design routed again from a
-fresh global routing, with up to four antenna rounds). `make signoff` runs
-the whole `signoff run` and then the project's own checks on the final
-database (floorplan and scan targets, pin order, window distance, clock
-latency and skew at each corner, scan shift, four-state simulation), each
-of which runs even when an earlier one fails. After it, `make views`
-writes the hand-off views from sign-off's extraction and checks their
-ports, and `make estimate-check` compares the global-route estimate with
+fresh global routing, with up to four antenna rounds). `make signoff`
+runs sign-off's export and extraction alone (`--only parasitics`, in
+`build/signoff/extract`), writes the hand-off views from them with
+`make views` and checks their ports, then runs the whole `signoff run`,
+whose `[[rebuilt]]` items compare the committed views with them, and the
+project's own checks on the final database (floorplan and scan targets,
+pin order, window distance, clock latency and skew at each corner, scan
+shift, four-state simulation), each of which runs even when an earlier
+one fails. `make estimate-check` compares the global-route estimate with
 sign-off's extraction on the 100 worst endpoints. A release is
-`make signoff`, `make views`, the LEF and Liberty copied to `views/` and
-committed, then `signoff run signoff/howlite.toml --release`. `build/`
+`make signoff`, the LEF and Liberty copied to `views/` and committed,
+then `signoff run signoff/howlite.toml --release`. `build/`
 should be a link to a cache folder.
 
 The block has one level, so the flat timing across a hierarchy that the
