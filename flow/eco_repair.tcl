@@ -414,6 +414,10 @@ if {!$legal} {
 }
 check_placement -verbose
 
+# The repair's estimate once every new and resized cell sits where the
+# reroute will find it
+report_round legalized
+
 # ----------------------------------------------------------------------------
 # Nets to reroute
 # ----------------------------------------------------------------------------
