@@ -250,7 +250,11 @@ repair_antennas
 est::set_parasitics_src placement
 stamp "slew and load"
 unset_case_analysis [get_ports test_mode]
-repair_design -verbose
+# The full reroute that follows can lengthen a net a great deal: in run 40
+# a sg13g2_nand2b_2 output at 0.645 ns before the round read 1.57 ns after
+# it, and a new sg13g2_buf_2 on test_mode 1.35 ns. The repair therefore
+# aims 40% inside the slew limit and 20% inside the capacitance limits.
+repair_design -slew_margin 40 -cap_margin 20 -verbose
 set_case_analysis 0 [get_ports test_mode]
 
 # Weak drivers of long lane nets on failing paths get a buffer at their pin.
