@@ -18,3 +18,22 @@ foreach {corner stdcell sram} {
   read_liberty -corner $corner $timing_lib/$stdcell.lib
   read_liberty -corner $corner $sram_lib/$sram.lib
 }
+
+# Sign-off times the slow corner with the extraction's capacitance times
+# 1.12 and the fast corner with 0.88. Earlier ECO rounds read the nominal
+# extraction at every corner: run 40's round read -0.462 ns of setup after
+# its reroute where sign-off then read -0.868 ns.
+set ::corner_cap_factor [dict create slow 1.12 typ 1.0 fast 0.88]
+set ::spef_scaler [file join [file dirname [file normalize [info script]]] spef_scale.py]
+
+proc read_corner_spefs {spef} {
+  foreach corner $::corners {
+    set factor [dict get $::corner_cap_factor $corner]
+    set file $spef
+    if {$factor != 1.0} {
+      set file "[file rootname $spef]_$corner.spef"
+      exec python3 $::spef_scaler $spef $file $factor >@ stdout 2>@ stderr
+    }
+    read_spef -corner $corner $file
+  }
+}

@@ -43,9 +43,7 @@ set block [ord::get_db_block]
 # the SPEF stays on every other net.
 source $flow_dir/set_rc.tcl
 
-foreach corner $corners {
-  read_spef -corner $corner $::env(SPEF)
-}
+read_corner_spefs $::env(SPEF)
 
 # The SDC measures the registers' mean clock arrival for its port budgets
 # when it is read, so it comes after the parasitics, as in sign-off.
@@ -271,8 +269,8 @@ source $flow_dir/eco_setup_buffers.tcl
 stamp hold
 # Run signoff-16 found -0.086 ns at the fast corner after a round that met
 # a 0.05 ns margin on its own parasitics, then scaled to 0.88 at that
-# corner. The round now reads sign-off's extraction at every corner and
-# keeps 0.08 ns.
+# corner. The round now reads its extraction scaled as sign-off scales it
+# at every corner and keeps 0.08 ns.
 set hold_margin 0.08
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -repair_tns 100 -verbose
 

@@ -179,9 +179,7 @@ set spef $::env(REPORTS_DIR)/eco_after.spef
 exec env ODB=$::env(OUTPUT) SPEF=$spef \
   openroad -no_init -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
 
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+read_corner_spefs $spef
 # The SDC takes its port budgets from the built clock tree only with this
 # set, and measures the tree when it is read, so after the parasitics.
 # Run eco-15 read it without, which put every input's hold budget at the
@@ -208,4 +206,4 @@ set stream [open $electrical]
 set violators [regexp -all {VIOLATED} [read $stream]]
 close $stream
 puts "ECO after: $violators slew and capacitance violators"
-file delete $spef
+file delete $spef {*}[glob -nocomplain [file rootname $spef]_*.spef]
