@@ -134,22 +134,42 @@ foreach entry [skew_pins $skew_root $skew_arrival $skew_low $skew_high] {
       -location $location -buffer_name eco_skew_$skew_buffers \
       -net_name eco_skew_net_$skew_buffers]
     set buffer_name [get_full_name $buffer]
-    [[[$block findInst $buffer_name] findITerm X] getNet] setSigType CLOCK
+    [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
     incr skew_buffers
     incr count
     set skew_arrival [skew_arrivals clk]
-    lassign [skew_below [$block findITerm $pin_name] $skew_arrival] early late
+    lassign [skew_below $iterm $skew_arrival] early late
     # The chain now drives the pin: the next buffer goes in front of the
     # chain's first buffer, so the pin's own net stays the short one
     set pin_name "$buffer_name/A"
     if {$late > $skew_high} {
-      puts [format "ECO clock skew: %s passes the latest arrival (%.3f ns)" $pin_name $late]
+      # The buffer that went past the latest arrival comes out again: its
+      # loads go back to its input net
+      puts [format "ECO clock skew: %s passes the latest arrival (%.3f ns), taken out" \
+        $buffer_name $late]
+      set buffer_inst [sta::sta_to_db_inst $buffer]
+      set input_net [[$buffer_inst findITerm A] getNet]
+      set output_net [[$buffer_inst findITerm X] getNet]
+      foreach load [$output_net getITerms] {
+        if {[$load getInst] ne $buffer_inst} {
+          $load disconnect
+          $load connect $input_net
+        }
+      }
+      odb::dbInst_destroy $buffer_inst
+      odb::dbNet_destroy $output_net
+      incr skew_buffers -1
+      incr count -1
+      set skew_arrival [skew_arrivals clk]
+      lassign [skew_below $iterm $skew_arrival] early late
       break
     }
   }
   puts [format "ECO clock skew chain at %s: %d buffers, earliest %.3f -> %.3f ns, latest %.3f ns" \
     "[$inst getName]/[[$iterm getMTerm] getName]" $count $start_early $early $late]
-  incr skew_chains
+  if {$count > 0} {
+    incr skew_chains
+  }
 }
 set skew_values [dict values [skew_arrivals clk]]
 puts [format "ECO clock skew after: %.3f to %.3f ns in %d chains of %d buffers" \
