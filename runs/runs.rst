@@ -97,6 +97,11 @@ run-36    3b879bc 12    cts   -1.22     -118.6   0.05 (3)  not run  not run 1.88
 run-36    3b879bc 12    grt   -0.53 (4) -33.6    -0.03 (4) 0        not run 1.896
 run-32    c267f05 12    drt   not read  not read not read  0        0       not read
 run-32    c267f05 12    final -0.912    -83.6    -0.192    0        0 (7)   1.171 (24)
+run-36    3b879bc 12    drt   -0.19(25) -0.68    -0.06(25) 0        0       not read
+run-39    (26)    12    eco   -0.24(27) not read 0.08 (27) not run  stopped not read
+run-40    (26)    12    eco   -0.46(25) not read -0.01(25) 0        0       not read
+run-40    (26)    12    final -0.868    -12.5    -0.006    0        0 (7)   1.159 (24)
+run-42    (26)    12    eco   -0.14(28) not read 0.08 (28) not run  not run not read
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -193,8 +198,23 @@ under its 0.08 ns margin (21 pins, none left on the repair's estimate;
 not rerouted; ``run-34.rst``, section 4; commit deb03cb).
 
 (24) Cell area without the SRAMs, as sign-off reads it (run 32, the
-whole ``make signoff`` of commit c267f05 from an empty build folder;
-``release-1.0.1.rst``).
+whole ``make signoff`` of commit c267f05 from an empty build folder,
+``release-1.0.1.rst``; run 40, ``run-39.rst``).
+
+(25) On the ECO round's own extraction of the routed database, before
+(run 36) and after (run 40) the round, at nominal capacitance at every
+corner; sign-off scales it by 1.12 (slow) and 0.88 (fast).
+
+(26) Run 36's routed database in a clone of its own, with the ECO round
+of commit 9d3a582 (run 39, stopped in its reroute), e476354 (run 40,
+through the whole sign-off) and c4eb211 (run 42, in its reroute at the
+end of the session) (``run-39.rst``).
+
+(27) The ECO repair's own estimate at the end of its setup repair, not
+rerouted.
+
+(28) The ECO repair's estimate after legalization, on the extraction
+scaled as sign-off scales it, not rerouted.
 
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst
@@ -218,7 +238,8 @@ trials), ``run-18.rst`` (runs 18 to 20 and the legalization trials),
 ``run-21.rst`` (the clean rebuild run 21, runs 22 and 23 and more
 legalization trials), ``run-34.rst`` (run 32's route stage, runs 34 to 38: clock trees by
 band, the second global-route repair round, hold delay cells),
-``release-1.0.rst`` and ``release-1.0.1.rst`` (the release records, the
+``run-39.rst`` (runs 39 to 42: early clock branches delayed, setup
+buffers and the scaled extraction in the ECO round), ``release-1.0.rst`` and ``release-1.0.1.rst`` (the release records, the
 latter with run 32's sign-off) and
 ``function.rst`` for the function checks. The layout picture
 ``place.png`` is that of run place-07, and ``route.png`` that of the

@@ -28,8 +28,9 @@ release sign-off run (`runs/release-1.0.1.rst`). The release commit is
 SIGNOFF FAIL on the open slack, clocks and electrical items, and its
 `[[rebuilt]]` views, recorded figures and antenna check pass. The
 design is **not signed off**: run 32 ends SIGNOFF FAIL, with setup, hold,
-slew, SRAM output load and clock slew open (`signoff/pending`) and the
-project's own register skew and SRAM clock lead missed; its antenna,
+slew, SRAM output load and clock slew open and the project's own
+register skew and SRAM clock lead missed (`signoff/pending` now holds
+the smaller misses of run 40, below); its antenna,
 DRC, LVS, IR drop, equivalence, crossings and gate-level simulation
 pass. Release 1.0 (commit `70257fc`, tag `v1.0`) was the layout of run
 signoff-16, built by the flow of `e83dcd5`, not from an empty build
@@ -47,13 +48,21 @@ cells for the hold misses that the ECO's repair leaves (`deb03cb`), and
 in the ECO round buffer chains at the top of early gated clock branches
 (`9d3a582`) and buffers after weak drivers on failing setup paths
 (`e476354`); `make signoff` writes the views before the whole run
-(`6b0263e`). No whole run of it has ended yet; runs 40 and 41 are in
-progress (section Status, `runs/run-39.rst`).
+(`6b0263e`). Run 40, the ECO round of `e476354` on run 36's routed
+database (the band trees and two global-route repair rounds) through the
+whole sign-off, ends SIGNOFF FAIL with slack, clocks and electrical
+open, at smaller misses than run 32 (rows marked run 40 below). Its
+causes led to four more ECO commits: setup buffers in free space near
+their drivers (`e6e69fa`), slew repair with margins (`78cac08`), the ECO's
+extraction scaled as sign-off scales it (`db20005`) and a clock chain
+buffer that overshoots taken out (`c4eb211`); run 42 (their ECO round on
+run 36's routed database) and run 41 (a clean `make signoff` of
+`e476354`) were unfinished at this writing (`runs/run-39.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, OCV 5% | 7.407 ns | WNS -0.912 ns, 256 endpoints, TNS -83.6 ns (-1.203 ns in run signoff-16) | run 32 |
-| Hold, all corners, both modes | 0 ns | -0.192 ns fast (36 endpoints), -0.181 ns typical (12), -0.185 ns slow (2) | run 32 |
+| Core clock, slow corner, OCV 5% | 7.407 ns | WNS -0.868 ns, 65 endpoints, TNS -12.5 ns (run 32: -0.912 ns, 256, -83.6 ns) | run 40 |
+| Hold, all corners, both modes | 0 ns | -0.006 ns fast (1 endpoint), met typical and slow (run 32: -0.192 ns fast, 36 endpoints) | run 40 |
 | Placement slack | -0.37 ns | -0.68 ns on the estimate fitted to sign-off (runs 19 and 21; -0.50 ns in run 18; -0.12 ns in run place-14e on the platform's estimate, which was 1.5 ns optimistic) | runs 21, 19, 18, place-14e |
 | Global-route estimate against sign-off, 100 worst endpoints | within 0.3 ns | mean +0.055 ns, 91 of 100 within 0.3 ns, worst -0.412 ns (on the calibration layout itself) | `make estimate-check`, run cal-17 |
 | Row pair rate, sustained workload | 600 cycles | 546 cycles (WINDOW_DEPTH 12) | bench `workload` |
@@ -63,22 +72,22 @@ progress (section Status, `runs/run-39.rst`).
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (one more proved equivalent) | `signoff --only bench,mutants`, commit `5ec8531` |
 | Line and branch coverage | 90% | 100% lines, 99.7% branches | `signoff --only coverage`, commit `2d7262e` |
 | Synthesized cells | about 31,000 planned, 62,000 ceiling | 59,292 with SRAMs and abc buffers; signoff's size check passes | `tests/check_cells.sh`, run 32 |
-| Window flop to comparator | 250 um | 133.0 um routed | `flow/window_distance.tcl`, run 32 layout |
+| Window flop to comparator | 250 um | 144.5 um routed (run 32: 133.0 um) | `flow/window_distance.tcl`, run 40 layout |
 | Scan shift through eight chains | every chain | 8 of 8 chains, 6,999 flops, on the final netlist | `tests/scan_shift.sh`, run 32 layout |
 | Four-state simulation | no unknown control output after reset | passes on the final netlist | `tests/four_state.sh`, run 32 layout |
 | Floorplan and scan targets | plan | all pass on the final database | `flow/check_floorplan.tcl`, run 32 layout |
 | Global routing overflow | 0 | 0 | runs place-14e, eco-16 |
 | Router markers | 0 | 0 after the ECO's full reroute and two antenna reroutes; sign-off's router check passes | run 32 |
 | Antenna | clean | none | run 32 |
-| Slew, load, fanout | Liberty and SDC limits | 41 pins over 1.0 ns slow (5 typical), 2 SRAM outputs over 64 fF (to 77.4 fF); fanout met | run 32 |
-| Clock slew | 150 ps | 13 of 6,999 clock pins over, to 502.6 ps (typical) | run 32 |
-| Static IR drop | 3% | 0.17% (2.06 mV) | run 32 |
-| LVS | clean | passes (SRAMs as the kit's black boxes) | run 32 |
-| DRC | clean | passes (density not checked; SRAMs as black boxes) | run 32 |
-| Power, sustained workload | | 109.6 mW | run 32 |
-| Crossings, equivalence | pass | pass | run 32 |
-| Clock skew, registers | 0.3 ns (own target) | 0.835 ns slow, 0.509 ns fast (four attempts missed it) | `flow/clock_report.tcl`, run 32 layout and SPEF |
-| SRAM clock lead | 0.8 ns planned | 0.757 ns slow, 0.236 ns fast (outside the fast window of 0.25 to 0.60 ns) | `flow/clock_report.tcl`, run 32 |
+| Slew, load, fanout | Liberty and SDC limits | 40 pins over 1.0 ns slow (4 typical), 1 SRAM output over 64 fF (73.4 fF); fanout met (run 32: 41 and 2) | run 40 |
+| Clock slew | 150 ps | 3 of 6,999 clock pins over, to 167.4 ps (typical) (run 32: 13, to 502.6 ps) | run 40 |
+| Static IR drop | 3% | 0.16% (1.96 mV) (run 32: 0.17%) | run 40 |
+| LVS | clean | passes (SRAMs as the kit's black boxes) | runs 32 and 40 |
+| DRC | clean | passes (density not checked; SRAMs as black boxes) | runs 32 and 40 |
+| Power, sustained workload | | 104.4 mW (run 32: 109.6 mW) | run 40 |
+| Crossings, equivalence | pass | pass | runs 32 and 40 |
+| Clock skew, registers | 0.3 ns (own target) | 0.349 ns slow, 0.198 ns fast (run 32: 0.835 and 0.509 ns; six attempts) | `flow/clock_report.tcl`, run 40 layout and SPEF |
+| SRAM clock lead | 0.8 ns planned | 0.847 ns slow, 0.351 ns fast, inside both windows (run 32: 0.236 ns fast, outside 0.25 to 0.60 ns) | `flow/clock_report.tcl`, run 40 |
 
 ## Status
 
@@ -127,51 +136,31 @@ Closed since then, without a whole sign-off run on them yet:
 Open (each is a row of `signoff/pending`, or of the project's own
 targets there):
 
-- setup at the slow corner misses by 0.912 ns (run 32; 1.203 ns in run
-  signoff-16), through hold cells on a depth lane path. With the
-  fitted estimate, the placement stage shows the miss, and later repairs
-  are partly undone by legalization in the full window and lane bins
-  (`runs/run-21.rst`). The FIFO's head is registered (DR-20), and the lane
-  capture and target head registers are now clustered with their input
-  cones in placement: the clock tree stage reads TNS -102.4 and -104.9 ns
-  with the clusters (runs 27 and 28) against -192.9 to -349.3 ns without
-  (runs 21, 23 and 24), and the global route stage -18.2 ns against
-  -104.5 ns (runs 28 and 24, `runs/run-24.rst`). Each is a single
-  sample, since placement did not yet repeat exactly (see the closed items
-  above). The first repeatable comparison (runs 32 and 33) shows no gain
-  at the placement stage (-0.98 ns and TNS -82.7 ns with the clusters,
-  -0.96 ns and -63.8 ns without) and a gain after the clock tree (-1.23
-  ns and -127.4 ns against -1.77 ns and -231.7 ns). The worst path is then the lane 3 interpolation divider at
-  -1.21 ns, whose cells the placer puts on both sides of the
-  east SRAM stack, so the route goes round it; 336 signal nets cross an
-  SRAM in that way. A one-bit-a-stage divider (run 29) and one placement
-  cluster for each interpolation (run 30) made it worse and are not taken.
-  Run 32 (`make signoff` of `c267f05`, the clusters' first whole run)
-  read -0.84 ns at the global route stage, -0.424 ns on its routed
-  extraction before the ECO round, where the worst path (lane 3 target to
-  the target head) loses 0.42 ns to clock skew, and -0.912 ns at
-  sign-off, through hold cells on a depth lane path;
-- hold by 0.192 ns at the fast corner (36 endpoints, scan data pins of
-  `u_matcher/cons0_wdata`), 41 slew and 2 SRAM output load misses and 13
-  clock slew misses, with the figures of run 32 (`runs/release-1.0.1.rst`);
-  run 32 has no antenna net;
-- the register clock skew is 0.835 ns slow and 0.509 ns fast (run 32
-  layout; 0.730 ns in run signoff-16) against the project's own 0.3 ns
-  target, and the SRAM clock pins lead the registers by 0.236 ns at the
-  fast corner, below the plan's window of 0.25 to 0.60 ns.
-  The cause is now read: 35 clock nets run from one side of an SRAM to the
-  other within its width, so the router takes them round it, and the
-  register arrivals spread from 2.37 to 3.34 ns on the global-route
-  estimate against 2.07 to 2.52 ns on the placement estimate that the tree
-  is built on (run 24). Moving those loads to buffers on their own side
-  (run 25, a fourth attempt) cut the spread to the 99th percentile by
-  0.26 ns but not the latest registers, and made hold worse
-  (`runs/run-24.rst`, sections 2 and 3). Since commit `983a9f0` each band
-  has a clock tree of its own, rooted at a tap in the spine, and no clock
-  net crosses an SRAM (run 34, a fifth attempt): on the global-route
-  estimate the register arrivals spread 0.29 ns from the 1st to the 99th
-  percentile against 0.85 ns, and 0.39 ns in all after the global route
-  stage (run 35); no routed or extracted figure yet (`runs/run-34.rst`);
+- setup at the slow corner misses by 0.868 ns in run 40 (65 endpoints,
+  TNS -12.5 ns; 0.912 ns and 256 endpoints in run 32, 1.203 ns in run
+  signoff-16), on paths from the lane target registers through the lanes
+  into the window control and the window slot clock gates' enables. Weak
+  drivers on long lane nets (`sg13g2_o21ai_1`, `sg13g2_a21oi_2`, which
+  have no larger size) and the full reroute of the ECO round are the
+  causes read (`runs/run-39.rst`). The ECO round read its own extraction
+  at nominal capacitance, 0.4 ns more optimistic than sign-off at the
+  slow corner; it now scales it as sign-off does (`db20005`), and puts
+  buffers after the weak drivers in free space near them (`e6e69fa`).
+  Earlier causes (placement bins, clusters, the lane 3 divider) are in
+  `runs/run-21.rst` and `runs/run-24.rst`;
+- hold by 0.006 ns at the fast corner (1 endpoint, a scan data pin in
+  the window control's FIFO), 40 slew and 1 SRAM output load misses and
+  3 clock slew misses, with the figures of run 40; the slew misses are
+  led by a net that the ECO's full reroute lengthened from 0.645 to
+  1.82 ns and by the outputs of three clock gates (1.01 to 1.05 ns), and
+  the clock slew misses sit behind one of those gates;
+- the register clock skew is 0.349 ns slow (0.198 ns fast, met) in run
+  40 against the project's own 0.3 ns target (0.835 and 0.509 ns in run
+  32). Each band has a clock tree of its own since commit `983a9f0`, and
+  the ECO round puts buffer chains ahead of the early gated branches
+  (`9d3a582`); the latest registers are now behind the depth meta 0 clock
+  gate, whose output slew is one of the slew misses. The SRAM clock lead
+  is inside its windows at both corners in run 40;
 - the clean rebuild: run 32, `make signoff` of commit `c267f05` in a
   fresh clone with an empty build folder at 8 threads, ran to its end
   (resumed by make in a second session; about seven hours of machine
@@ -181,15 +170,21 @@ targets there):
   to `c5d8fdd` for the ECO round's hold delay cells during its detailed
   routing) read -0.185 ns setup and -0.057 ns hold (fast) on its routed
   extraction before the ECO round, against -0.424 and -0.253 ns in run
-  32, and was in its ECO round when this was written (`runs/run-34.rst`).
-  The whole flow takes about six to seven hours at 8 threads on this
-  machine, so a clean run spans two sessions and is resumed by make,
-  which redoes a stage only when its inputs' content changed;
+  32 (`runs/run-34.rst`). Its ECO round was not run to its end: runs
+  40 and 42 take its routed database further with newer ECO rounds
+  (`runs/run-39.rst`). No whole run of the current flow from an empty
+  build folder has ended yet; run 41 (`e476354`) was in its placement
+  stage at this writing. The whole flow takes about six to seven hours
+  at 8 threads on this machine, so a clean run spans two sessions and is
+  resumed by make, which redoes a stage only when its inputs' content
+  changed;
 - timing-driven global placement stops in the placer with RSZ-2008 (runs
   place-17b, place-17c and 26), so it stays off;
-- the committed views are run 32's; a layout built by a later flow
-  writes other views, and the `[[rebuilt]]` check then fails until a new
-  release commits them.
+- the committed views and `runs/signoff.csv` are run 32's; a layout
+  built by a later flow writes other views and figures, so the
+  `[[rebuilt]]` and record checks fail on it until a new release commits
+  them (run 40: the LEF equals the committed one, the Liberty views and
+  the hold and power figures do not).
 
 Mutants that survive the bench are listed in the run record
 `runs/function.rst`.
