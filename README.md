@@ -39,7 +39,7 @@ folder (`runs/release-1.0.rst`).
 The figures below come from run 32 (commit `c267f05`) unless a row names
 another run. The function figures come from commit `2d7262e`, the mutant
 figures from commit `5ec8531`. `.ci/run` passed 10 of 10 steps in a clean
-clone with an empty HOME at commit `6b0263e` (and at `c267f05`, the flow
+clone with an empty HOME at commit `0fdfb1b` (and at `c267f05`, the flow
 of release 1.0.1).
 
 The flow on this branch has changed since `c267f05`: one clock tree per
