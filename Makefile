@@ -19,7 +19,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          NUM_CORES=$(NUM_CORES) \
          VERILOG_FILES="$(abspath $(RTL))"
 
-.PHONY: all synth floorplan global-place place cts route eco-repair eco final views signoff own-checks \
+.PHONY: all synth floorplan global-place place cts route eco-repair eco trim-repair trim final views \
+        signoff own-checks \
         checks pin-order estimate-check image scan-shift ci clean-flow FORCE
 all: final
 
@@ -42,11 +43,16 @@ INPUTS_cts       = $(WORK)/place.odb flow/config.mk flow/cts.mk \
 INPUTS_route     = $(WORK)/cts.odb flow/config.mk flow/route.mk \
                    flow/global_route.tcl flow/global_route_repair.tcl flow/detail_route.tcl
 INPUTS_eco_repair = $(WORK)/route.odb constraints/func.sdc flow/extract.tcl flow/eco_repair.tcl \
-                    flow/eco_clock_skew.tcl flow/eco_setup_buffers.tcl flow/eco_corners.tcl \
-                    flow/spef_scale.py flow/set_rc.tcl
+                    flow/eco_clock_skew.tcl flow/eco_capture_skew.tcl flow/eco_setup_buffers.tcl \
+                    flow/eco_corners.tcl flow/spef_scale.py flow/set_rc.tcl
 INPUTS_eco       = $(WORK)/eco_repair.odb $(WORK)/eco_nets.txt constraints/func.sdc \
                    flow/extract.tcl flow/eco_route.tcl flow/eco_corners.tcl flow/spef_scale.py
-INPUTS_final     = $(WORK)/eco.odb flow/config.mk
+INPUTS_trim_repair = $(WORK)/eco.odb constraints/func.sdc flow/extract.tcl flow/eco_repair.tcl \
+                     flow/eco_clock_skew.tcl flow/eco_capture_skew.tcl flow/eco_setup_buffers.tcl \
+                     flow/eco_corners.tcl flow/spef_scale.py flow/set_rc.tcl
+INPUTS_trim      = $(WORK)/trim_repair.odb $(WORK)/trim_nets.txt constraints/func.sdc \
+                   flow/extract.tcl flow/eco_route.tcl flow/eco_corners.tcl flow/spef_scale.py
+INPUTS_final     = $(WORK)/trim.odb flow/config.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -65,7 +71,9 @@ $(STAMPS)/cts.sha256:       $(WORK)/place.odb
 $(STAMPS)/route.sha256:     $(WORK)/cts.odb
 $(STAMPS)/eco_repair.sha256: $(WORK)/route.odb
 $(STAMPS)/eco.sha256:       $(WORK)/eco_repair.odb
-$(STAMPS)/final.sha256:     $(WORK)/eco.odb
+$(STAMPS)/trim_repair.sha256: $(WORK)/eco.odb
+$(STAMPS)/trim.sha256:      $(WORK)/trim_repair.odb
+$(STAMPS)/final.sha256:     $(WORK)/trim.odb
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -133,10 +141,34 @@ $(WORK)/eco.odb: $(STAMPS)/eco.sha256
 	  test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
 
-# The finishing steps start from the repaired database
+# A second, smaller round on the rerouted database, whose full reroute moves
+# slack by up to 0.4 ns (run 40). Only the nets that it touches are routed
+# again, every other wire kept.
+trim-repair: $(WORK)/trim_repair.odb
+$(WORK)/trim_nets.txt: $(WORK)/trim_repair.odb
+$(WORK)/trim_repair.odb: $(STAMPS)/trim_repair.sha256
+	mkdir -p $(WORK)/reports/trim
+	ODB=$(WORK)/eco.odb SPEF=$(WORK)/reports/trim/eco.spef \
+	  openroad -no_init -exit flow/extract.tcl > $(WORK)/trim_extract.log 2>&1
+	ODB=$(WORK)/eco.odb SDC=constraints/func.sdc SPEF=$(WORK)/reports/trim/eco.spef \
+	  OUTPUT=$@.tmp NETS=$(WORK)/trim_nets.txt REPORTS_DIR=$(WORK)/reports/trim \
+	  DRC_REPORT=$(WORK)/reports/eco/eco_drc.rpt ROUND=trim \
+	  openroad -threads $(NUM_CORES) -no_init -exit flow/eco_repair.tcl 2>&1 | tee $(WORK)/trim_repair.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	mv $@.tmp $@
+
+trim: $(WORK)/trim.odb
+$(WORK)/trim.odb: $(STAMPS)/trim.sha256
+	ODB=$(WORK)/trim_repair.odb NETS=$(WORK)/trim_nets.txt SDC=constraints/func.sdc \
+	  REROUTE=nets OUTPUT=$@.tmp REPORTS_DIR=$(WORK)/reports/trim \
+	  openroad -threads $(NUM_CORES) -no_init -exit flow/eco_route.tcl 2>&1 | tee $(WORK)/trim_route.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	mv $@.tmp $@
+
+# The finishing steps start from the trimmed database
 final: $(WORK)/final.odb
 $(WORK)/final.odb: $(STAMPS)/final.sha256
-	cp $(WORK)/eco.odb $(RESULTS)/5_route.odb
+	cp $(WORK)/trim.odb $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 	cp $(RESULTS)/6_final.gds $(WORK)/final.gds
 	cp $(RESULTS)/6_final.v $(WORK)/final.v

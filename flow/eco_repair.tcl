@@ -2,14 +2,15 @@
 # eco_repair.tcl  Repair on the routed database
 # ============================================================================
 
-# First half of the ECO round, on extracted parasitics: fillers out, clock
-# fanout split, far clock leaf buffers moved and early clock branches
-# delayed, antenna diodes, slew, buffers after weak drivers on failing
-# setup paths, hold and setup repair, and the new and resized cells
-# legalized around locked cells. The global router updates the guides of the changed nets. The
-# edits drop the wires of the nets that they touch and keep every other
-# wire; flow/eco_route.tcl reroutes the nets listed in NETS in a session of
-# its own, so that a change to routing restarts there.
+# First half of an ECO round, on extracted parasitics: fillers out, clock
+# fanout split, far clock leaf buffers moved, buffers after slow clock gate
+# outputs, early clock branches delayed, antenna diodes, slew, buffers
+# after weak drivers on failing setup paths, hold and setup repair, and the
+# new and resized cells legalized around locked cells. The global router
+# updates the guides of the changed nets. The edits drop the wires of the
+# nets that they touch and keep every other wire; flow/eco_route.tcl
+# reroutes the nets listed in NETS in a session of its own, so that a
+# change to routing restarts there.
 #
 # Environment:
 #   ODB          routed database
@@ -20,6 +21,7 @@
 #   SPEF         parasitics of the routed database (flow/extract.tcl)
 #   DRC_REPORT   optional: the router's marker report; the nets it names are
 #                rerouted as well
+#   ROUND        optional: first (default) or trim
 
 foreach name {ODB SDC SPEF OUTPUT NETS REPORTS_DIR} {
   if {![info exists ::env($name)]} {
@@ -29,6 +31,18 @@ foreach name {ODB SDC SPEF OUTPUT NETS REPORTS_DIR} {
 }
 file mkdir $::env(REPORTS_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
+
+# The first round follows the route stage and a full reroute follows it;
+# the trim round follows that reroute, and only the nets it touches are
+# routed again, so it moves no clock leaf buffer.
+set round first
+if {[info exists ::env(ROUND)]} {
+  set round $::env(ROUND)
+}
+if {$round ni {first trim}} {
+  puts "ERROR: ROUND is $round, not first or trim"
+  exit 1
+}
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source $flow_dir/eco_corners.tcl
@@ -172,7 +186,11 @@ puts "ECO clock fanout buffers: $split"
 # centroid; the longer wire is then its input, which a larger buffer drives
 # and which holds no register clock pin.
 set leaf_moved 0
-foreach inst [$block getInsts] {
+set leaf_cells [$block getInsts]
+if {$round eq "trim"} {
+  set leaf_cells {}
+}
+foreach inst $leaf_cells {
   if {[$inst getPlacementStatus] ne "PLACED" || [string match delaybuf* [$inst getName]]} {
     continue
   }
@@ -218,6 +236,44 @@ foreach inst [$block getInsts] {
 }
 puts "ECO clock leaf buffers moved: $leaf_moved"
 
+# Each gated tree starts at a buffer near the centre of its registers, and
+# the gate (sg13g2_slgcp_1, the only size) drives the wire to it. In run 40
+# the depth meta 0 gate drove 665 um to its first buffer at 1.05 ns of slew
+# at the slow corner, over the 1.0 ns limit, and its registers were the
+# latest of clk. A gate whose output slew exceeds 0.3 ns gets a buffer at
+# its output pin, which then drives the long wire.
+stamp "clock gate drivers"
+set gate_buffer sg13g2_buf_8
+set gate_slew 0.3
+set gate_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set pin [get_pins "[$inst getName]/GCLK"]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= $gate_slew} {
+    continue
+  }
+  lassign [$output getAvgXY] ok x y
+  set buffer [insert_buffer -buffer_cell $gate_buffer -net [get_nets -of_objects $pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_gate_$gate_buffers -net_name eco_gate_net_$gate_buffers]
+  # The gate now drives the new short net, and the buffer the old one
+  set gate_net [[$inst findITerm GCLK] getNet]
+  $gate_net setSigType CLOCK
+  puts [format "ECO clock gate %s: slew %.3f ns, buffer %s" [$inst getName] $slew \
+    [get_full_name $buffer]]
+  incr gate_buffers
+}
+puts "ECO clock gate buffers: $gate_buffers"
+
 # Early gated branches get a buffer chain at their top, so that the register
 # skew of clk keeps inside 0.24 ns at the slow corner, 0.06 ns inside the
 # 0.3 ns target for the reroute and extraction that follow. On run 36's
@@ -229,6 +285,14 @@ stamp "clock skew"
 set skew_window 0.24
 set skew_buffer sg13g2_buf_2
 source $flow_dir/eco_clock_skew.tcl
+
+# Registers that end failing setup paths and sit early in the window get
+# their clock later, up to the latest arrival
+stamp "capture skew"
+set capture_buffer sg13g2_buf_2
+set capture_margin 0.1
+set capture_count 2
+source $flow_dir/eco_capture_skew.tcl
 
 # Run eco-14 let repair upsize buffers to sg13g2_buf_16, 12 um wide; with
 # every other cell locked, legalization found no room for 158 of them near
@@ -487,6 +551,46 @@ puts "ECO nets changed or moved: $changed, named by router markers: $marked"
 # session destroys the listed nets' wires only.
 stamp "global route"
 global_route -end_incremental
+
+# A net whose pins share one routing cell gets no guide from the incremental
+# round, and the router needs one: in a trim round of run 40's database, 7
+# new nets from clock gates and chains to buffers beside them had none.
+# Such a net gets the cells under its pins on Metal1 to Metal3.
+set tech [ord::get_db_tech]
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set cell_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set cell_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+set guided 0
+dict for {name net} $touched {
+  if {[llength [$net getGuides]] > 0 || [$net getITermCount] + [$net getBTermCount] < 2} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set box [odb::Rect]
+  $box init [expr {[tcl::mathfunc::min {*}$xs] / $cell_x * $cell_x}] \
+            [expr {[tcl::mathfunc::min {*}$ys] / $cell_y * $cell_y}] \
+            [expr {([tcl::mathfunc::max {*}$xs] / $cell_x + 1) * $cell_x}] \
+            [expr {([tcl::mathfunc::max {*}$ys] / $cell_y + 1) * $cell_y}]
+  foreach layer {Metal1 Metal2 Metal3} {
+    set layer [$tech findLayer $layer]
+    odb::dbGuide_create $net $layer $layer $box 0
+  }
+  incr guided
+}
+puts "ECO nets given guides of their own: $guided"
 
 set stream [open $::env(NETS) w]
 foreach name [lsort [dict keys $touched]] {

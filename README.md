@@ -230,7 +230,11 @@ between routing and the finishing steps (`make eco-repair`: clock fanout
 split, antenna diodes, slew, hold and setup repair on the routed database
 with sign-off's extraction at the slow, typical and fast corners; then
 `make eco`: every signal wire removed and the design routed again from a
-fresh global routing, with up to four antenna rounds). `make signoff`
+fresh global routing, with up to four antenna rounds), then a trim round
+on the rerouted database (`make trim-repair`: the same repairs on its
+own extraction, with buffers after slow clock gate outputs and later
+clocks for registers that end failing paths; `make trim`: only the nets
+that it touched are routed again). `make signoff`
 runs sign-off's export and extraction alone (`--only parasitics`, in
 `build/signoff/extract`), writes the hand-off views from them with
 `make views` and checks their ports, then runs the whole `signoff run`,
