@@ -316,7 +316,11 @@ unset_case_analysis [get_ports test_mode]
 # a sg13g2_nand2b_2 output at 0.645 ns before the round read 1.57 ns after
 # it, and a new sg13g2_buf_2 on test_mode 1.35 ns. The repair therefore
 # aims 40% inside the slew limit and 20% inside the capacitance limits.
-repair_design -slew_margin 40 -cap_margin 20 -verbose
+# The trim round routes only the nets that it touches, along their new
+# guides, and aims 20% inside the slew limit: at 40% it resized 546 cells
+# and put 315 buffers into 250 nets on run 40's rerouted database.
+set slew_margin [expr {$round eq "first" ? 40 : 20}]
+repair_design -slew_margin $slew_margin -cap_margin 20 -verbose
 set_case_analysis 0 [get_ports test_mode]
 
 # Weak drivers of long lane nets on failing paths get a buffer at their pin.
