@@ -301,6 +301,12 @@ source $flow_dir/eco_capture_skew.tcl
 # keep sg13g2_buf_16.
 set_dont_use {sg13g2_buf_16}
 
+# Flops keep their size for the same reason: run 42's legalization moved
+# flops upsized to sg13g2_sdfrbpq_2 by up to 326 um, and its worst path
+# after the reroute (-1.045 ns) ended at one of them, moved 276 um from
+# its driver.
+set_dont_use {sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_2}
+
 # The router leaves antenna violations that only diodes mend, so they go in
 # with the fillers out.
 stamp antennas
@@ -403,7 +409,9 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal \
 # width, which locked neighbours rarely leave (run eco-13: 14 of 2,390 cells
 # found none), so a failed round frees the cells within 20 um in the same or
 # the next two rows of a changed cell and legalizes again. Only where that
-# fails too does every cell move.
+# fails too does every cell move. The first two tries move no cell more
+# than 50 um, where the legalizer's own reach (240 um across, 378 um up)
+# let run 42's first round move an upsized flop by 326 um.
 set changed_cells {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -432,7 +440,7 @@ proc unlock_all {cells} {
 }
 
 stamp legalization
-set legal [expr {![catch {detailed_placement} message]}]
+set legal [expr {![catch {detailed_placement -max_displacement 50} message]}]
 if {!$legal} {
   puts "ECO: legalization with locked cells failed ($message)"
   set reach_x 20000
@@ -473,7 +481,7 @@ if {!$legal} {
     }
   }
   puts "ECO: $freed neighbours freed"
-  set legal [expr {![catch {detailed_placement} message]}]
+  set legal [expr {![catch {detailed_placement -max_displacement 50} message]}]
 }
 unlock_all $locked
 
