@@ -102,6 +102,13 @@ run-39    (26)    12    eco   -0.24(27) not read 0.08 (27) not run  stopped not 
 run-40    (26)    12    eco   -0.46(25) not read -0.01(25) 0        0       not read
 run-40    (26)    12    final -0.868    -12.5    -0.006    0        0 (7)   1.159 (24)
 run-42    (26)    12    eco   -0.14(28) not read 0.08 (28) not run  not run not read
+trim-40a  (30)    12    trim  -0.49(28) -5.62    0.08 (28) not run  not run not read
+trim-40b  (30)    12    trim  -0.42(28) -3.80    0.08 (28) not run  stopped not read
+trim-40c  (30)    12    trim  -0.39(28) -3.24    0.08 (28) not run  not run not read
+trim-40d  (30)    12    trim  -0.39(28) -3.53    0.08 (28) not run  not run not read
+run-42    (26)    12    eco   -1.05(29) -4.49    -0.02(29) 0        0       not read
+run-42    (26)    12    final -1.045    -4.48    -0.018    0        0 (7)   1.167 (24)
+run-43    (31)    12    trim  -0.41(28) -2.44    0.08 (28) not run  (32)    not read
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -207,14 +214,29 @@ corner; sign-off scales it by 1.12 (slow) and 0.88 (fast).
 
 (26) Run 36's routed database in a clone of its own, with the ECO round
 of commit 9d3a582 (run 39, stopped in its reroute), e476354 (run 40,
-through the whole sign-off) and c4eb211 (run 42, in its reroute at the
-end of the session) (``run-39.rst``).
+through the whole sign-off) and c4eb211 (run 42, through the whole
+sign-off) (``run-39.rst``, ``run-43.rst``).
 
 (27) The ECO repair's own estimate at the end of its setup repair, not
 rerouted.
 
 (28) The ECO repair's estimate after legalization, on the extraction
 scaled as sign-off scales it, not rerouted.
+
+(29) On the ECO round's own extraction after its full reroute, scaled
+as sign-off scales it.
+
+(30) The trim round's repair session on run 40's rerouted database and
+its own extraction (trials a to d, ``run-43.rst``, section 3); the
+reroute of trial a was stopped after four iterations with 6,805
+markers, that of trial b after two.
+
+(31) Run 42's rerouted database with the trim round of commit 9f2cc9d
+(``run-43.rst``, section 5).
+
+(32) The reroute of the trim round's nets had 38,240, 16,917, 15,079 and
+10,342 markers after its first four iterations (about 25 minutes each
+at 7 threads).
 
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst
@@ -239,7 +261,9 @@ trials), ``run-18.rst`` (runs 18 to 20 and the legalization trials),
 legalization trials), ``run-34.rst`` (run 32's route stage, runs 34 to 38: clock trees by
 band, the second global-route repair round, hold delay cells),
 ``run-39.rst`` (runs 39 to 42: early clock branches delayed, setup
-buffers and the scaled extraction in the ECO round), ``release-1.0.rst`` and ``release-1.0.1.rst`` (the release records, the
+buffers and the scaled extraction in the ECO round), ``run-43.rst``
+(runs 42 and 43, the trim round, flops kept at their size and the
+legalizer held within 50 um), ``release-1.0.rst`` and ``release-1.0.1.rst`` (the release records, the
 latter with run 32's sign-off) and
 ``function.rst`` for the function checks. The layout picture
 ``place.png`` is that of run place-07, and ``route.png`` that of the

@@ -51,18 +51,27 @@ in the ECO round buffer chains at the top of early gated clock branches
 (`6b0263e`). Run 40, the ECO round of `e476354` on run 36's routed
 database (the band trees and two global-route repair rounds) through the
 whole sign-off, ends SIGNOFF FAIL with slack, clocks and electrical
-open, at smaller misses than run 32 (rows marked run 40 below). Its
-causes led to four more ECO commits: setup buffers in free space near
-their drivers (`e6e69fa`), slew repair with margins (`78cac08`), the ECO's
-extraction scaled as sign-off scales it (`db20005`) and a clock chain
-buffer that overshoots taken out (`c4eb211`); run 42 (their ECO round on
-run 36's routed database) and run 41 (a clean `make signoff` of
-`e476354`) were unfinished at this writing (`runs/run-39.rst`).
+open (rows marked run 40 below). Four ECO commits followed from its
+causes (`e6e69fa`, `78cac08`, `db20005`, `c4eb211`: setup buffers near
+their drivers, slew margins, the ECO's extraction scaled as sign-off
+scales it, an overshooting chain buffer taken out). Run 42, their ECO
+round on run 36's routed database through the whole sign-off, ends
+SIGNOFF FAIL with setup at -1.045 ns, at two flops that the round upsized
+and its legalization moved 276 and 284 um (the next endpoint misses by
+0.320 ns), and meets clock slew (rows marked run 42). Since then the ECO
+keeps flops at their size and holds the legalizer within 50 um
+(`9f2cc9d`), and a trim round follows the full reroute (`f75fced`,
+`38376ef`): buffers after clock gate outputs over 0.3 ns of slew, later
+clocks for registers that end failing setup paths, and a reroute of only
+the nets that it touched. On run 42's rerouted database the trim round's
+repair read -0.410 ns after legalization (from -1.045 ns), but its reroute
+still had 9,297 router markers after five iterations and was unfinished
+at this writing (run 43, `runs/run-43.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, OCV 5% | 7.407 ns | WNS -0.868 ns, 65 endpoints, TNS -12.5 ns (run 32: -0.912 ns, 256, -83.6 ns) | run 40 |
-| Hold, all corners, both modes | 0 ns | -0.006 ns fast (1 endpoint), met typical and slow (run 32: -0.192 ns fast, 36 endpoints) | run 40 |
+| Core clock, slow corner, OCV 5% | 7.407 ns | WNS -0.868 ns, 65 endpoints, TNS -12.5 ns (run 42: -1.045 ns, 36, -4.48 ns; run 32: -0.912 ns, 256, -83.6 ns) | runs 40 and 42 |
+| Hold, all corners, both modes | 0 ns | -0.006 ns fast (1 endpoint), met typical and slow (run 42: -0.018 ns fast, 2 endpoints from an input port; run 32: -0.192 ns fast, 36 endpoints) | runs 40 and 42 |
 | Placement slack | -0.37 ns | -0.68 ns on the estimate fitted to sign-off (runs 19 and 21; -0.50 ns in run 18; -0.12 ns in run place-14e on the platform's estimate, which was 1.5 ns optimistic) | runs 21, 19, 18, place-14e |
 | Global-route estimate against sign-off, 100 worst endpoints | within 0.3 ns | mean +0.055 ns, 91 of 100 within 0.3 ns, worst -0.412 ns (on the calibration layout itself) | `make estimate-check`, run cal-17 |
 | Row pair rate, sustained workload | 600 cycles | 546 cycles (WINDOW_DEPTH 12) | bench `workload` |
@@ -72,22 +81,22 @@ run 36's routed database) and run 41 (a clean `make signoff` of
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (one more proved equivalent) | `signoff --only bench,mutants`, commit `5ec8531` |
 | Line and branch coverage | 90% | 100% lines, 99.7% branches | `signoff --only coverage`, commit `2d7262e` |
 | Synthesized cells | about 31,000 planned, 62,000 ceiling | 59,292 with SRAMs and abc buffers; signoff's size check passes | `tests/check_cells.sh`, run 32 |
-| Window flop to comparator | 250 um | 144.5 um routed (run 32: 133.0 um) | `flow/window_distance.tcl`, run 40 layout |
+| Window flop to comparator | 250 um | 144.5 um routed (run 42: 284.8 um, missed, at a flop that the ECO's legalization moved 245 um; run 32: 133.0 um) | `flow/window_distance.tcl`, run 40 and 42 layouts |
 | Scan shift through eight chains | every chain | 8 of 8 chains, 6,999 flops, on the final netlist | `tests/scan_shift.sh`, run 32 layout |
 | Four-state simulation | no unknown control output after reset | passes on the final netlist | `tests/four_state.sh`, run 32 layout |
 | Floorplan and scan targets | plan | all pass on the final database | `flow/check_floorplan.tcl`, run 32 layout |
 | Global routing overflow | 0 | 0 | runs place-14e, eco-16 |
 | Router markers | 0 | 0 after the ECO's full reroute and two antenna reroutes; sign-off's router check passes | run 32 |
 | Antenna | clean | none | run 32 |
-| Slew, load, fanout | Liberty and SDC limits | 40 pins over 1.0 ns slow (4 typical), 1 SRAM output over 64 fF (73.4 fF); fanout met (run 32: 41 and 2) | run 40 |
-| Clock slew | 150 ps | 3 of 6,999 clock pins over, to 167.4 ps (typical) (run 32: 13, to 502.6 ps) | run 40 |
-| Static IR drop | 3% | 0.16% (1.96 mV) (run 32: 0.17%) | run 40 |
-| LVS | clean | passes (SRAMs as the kit's black boxes) | runs 32 and 40 |
-| DRC | clean | passes (density not checked; SRAMs as black boxes) | runs 32 and 40 |
-| Power, sustained workload | | 104.4 mW (run 32: 109.6 mW) | run 40 |
-| Crossings, equivalence | pass | pass | runs 32 and 40 |
-| Clock skew, registers | 0.3 ns (own target) | 0.349 ns slow, 0.198 ns fast (run 32: 0.835 and 0.509 ns; six attempts) | `flow/clock_report.tcl`, run 40 layout and SPEF |
-| SRAM clock lead | 0.8 ns planned | 0.847 ns slow, 0.351 ns fast, inside both windows (run 32: 0.236 ns fast, outside 0.25 to 0.60 ns) | `flow/clock_report.tcl`, run 40 |
+| Slew, load, fanout | Liberty and SDC limits | 40 pins over 1.0 ns slow (4 typical), 1 SRAM output over 64 fF (73.4 fF); fanout met (run 42: 23 and 2, to 76.8 fF; run 32: 41 and 2) | runs 40 and 42 |
+| Clock slew | 150 ps | 3 of 6,999 clock pins over, to 167.4 ps (typical) (run 42: none over; run 32: 13, to 502.6 ps) | runs 40 and 42 |
+| Static IR drop | 3% | 0.16% (1.96 mV) (run 42: 0.18%; run 32: 0.17%) | runs 40 and 42 |
+| LVS | clean | passes (SRAMs as the kit's black boxes) | runs 32, 40 and 42 |
+| DRC | clean | passes (density not checked; SRAMs as black boxes) | runs 32, 40 and 42 |
+| Power, sustained workload | | 104.4 mW (run 42: 104.8 mW; run 32: 109.6 mW) | runs 40 and 42 |
+| Crossings, equivalence | pass | pass | runs 32, 40 and 42 |
+| Clock skew, registers | 0.3 ns (own target) | 0.349 ns slow, 0.198 ns fast (run 42: 0.385 and 0.201 ns; run 32: 0.835 and 0.509 ns; six attempts) | `flow/clock_report.tcl`, run 40 and 42 layouts and SPEF |
+| SRAM clock lead | 0.8 ns planned | 0.847 ns slow, 0.351 ns fast, inside both windows (run 42: 0.893 and 0.369 ns, inside; run 32: 0.236 ns fast, outside 0.25 to 0.60 ns) | `flow/clock_report.tcl`, runs 40 and 42 |
 
 ## Status
 
@@ -137,30 +146,39 @@ Open (each is a row of `signoff/pending`, or of the project's own
 targets there):
 
 - setup at the slow corner misses by 0.868 ns in run 40 (65 endpoints,
-  TNS -12.5 ns; 0.912 ns and 256 endpoints in run 32, 1.203 ns in run
-  signoff-16), on paths from the lane target registers through the lanes
-  into the window control and the window slot clock gates' enables. Weak
-  drivers on long lane nets (`sg13g2_o21ai_1`, `sg13g2_a21oi_2`, which
-  have no larger size) and the full reroute of the ECO round are the
-  causes read (`runs/run-39.rst`). The ECO round read its own extraction
-  at nominal capacitance, 0.4 ns more optimistic than sign-off at the
-  slow corner; it now scales it as sign-off does (`db20005`), and puts
-  buffers after the weak drivers in free space near them (`e6e69fa`).
-  Earlier causes (placement bins, clusters, the lane 3 divider) are in
-  `runs/run-21.rst` and `runs/run-24.rst`;
-- hold by 0.006 ns at the fast corner (1 endpoint, a scan data pin in
-  the window control's FIFO), 40 slew and 1 SRAM output load misses and
-  3 clock slew misses, with the figures of run 40; the slew misses are
-  led by a net that the ECO's full reroute lengthened from 0.645 to
-  1.82 ns and by the outputs of three clock gates (1.01 to 1.05 ns), and
-  the clock slew misses sit behind one of those gates;
-- the register clock skew is 0.349 ns slow (0.198 ns fast, met) in run
-  40 against the project's own 0.3 ns target (0.835 and 0.509 ns in run
-  32). Each band has a clock tree of its own since commit `983a9f0`, and
-  the ECO round puts buffer chains ahead of the early gated branches
-  (`9d3a582`); the latest registers are now behind the depth meta 0 clock
-  gate, whose output slew is one of the slew misses. The SRAM clock lead
-  is inside its windows at both corners in run 40;
+  TNS -12.5 ns) and by 1.045 ns in run 42 (36 endpoints, TNS -4.48 ns;
+  0.912 ns and 256 endpoints in run 32), on paths from the lane target
+  registers through the lanes into the window control and the window
+  slot clock gates' enables. Run 42's two worst endpoints are flops that
+  the ECO round upsized and its legalization moved 276 and 284 um, and
+  its next endpoint misses by 0.320 ns. The causes read are weak drivers
+  on long lane nets (`sg13g2_o21ai_1`, `sg13g2_a21oi_2`, which have no
+  larger size), the ECO round's full reroute (run 42's repair read
+  -0.143 ns before it and -1.045 ns after it), far moves in the ECO's
+  legalization (`runs/run-43.rst`), and window slot gate enables whose
+  gate clocks arrive 1.1 to 1.5 ns before their registers while those
+  registers launch failing paths themselves. Earlier causes are in
+  `runs/run-21.rst`, `runs/run-24.rst` and `runs/run-39.rst`;
+- hold by 0.018 ns at the fast corner in run 42 (2 endpoints, from the
+  input port `s_right_tdata[2]`; run 40: 0.006 ns, 1 endpoint), 23 slew
+  and 2 SRAM output load misses in run 42 (40 and 1 in run 40), led by
+  the nets to the far-moved flops; run 40's clock slew misses sat behind
+  the depth meta 0 clock gate, whose output drove 665 um at 1.05 ns, and
+  run 42 has none;
+- the register clock skew is 0.385 ns slow (0.201 ns fast, met) in run
+  42 and 0.349 ns in run 40, against the project's own 0.3 ns target
+  (0.835 and 0.509 ns in run 32). Each band has a clock tree of its own
+  since commit `983a9f0`, and the ECO round puts buffer chains ahead of
+  the early gated branches (`9d3a582`). The SRAM clock lead is inside its
+  windows at both corners in runs 40 and 42;
+- the window flop to comparator distance is 284.8 um in run 42, over its
+  250 um target, at a flop that the ECO's legalization moved 245 um
+  (144.5 um in run 40);
+- the trim round (`f75fced`) is untried to its end: on run 42's rerouted
+  database its reroute of 3,739 nets had 38,240 router markers after the
+  first iteration and 9,297 after the fifth (about 20 minutes an
+  iteration at 7 threads), where the full reroute had 41,348 and 682,
+  and was still running at this writing (run 43);
 - the clean rebuild: run 32, `make signoff` of commit `c267f05` in a
   fresh clone with an empty build folder at 8 threads, ran to its end
   (resumed by make in a second session; about seven hours of machine
