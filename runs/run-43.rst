@@ -156,6 +156,11 @@ that the round moves on purpose. Commit 9f2cc9d therefore keeps every
 flop at its size in both rounds and lets the first two legalization
 tries move no cell more than 50 um.
 
+The picture ``route-42.png`` is run 42's final layout, drawn by
+``flow/layout_image.tcl`` and scaled as ``route.png`` is.
+
+.. image:: route-42.png
+
 The hold misses are at input ports (``s_right_tdata[2]`` into the right
 row writer's capture register), and the clock slew item passed, so the
 pending row for clock slew found nothing to cover and the clocks group
@@ -189,3 +194,17 @@ commit 9f2cc9d. A trial on the same database that freed the neighbours
 and then let the legalizer use its full reach, before freeing every
 cell, moved cells up to 115.7 um and put 3,469 nets on the reroute; it
 was not taken.
+
+6 Run 41
+========
+
+Run 41 is ``make signoff`` of commit e476354 in a fresh clone with an
+empty build folder at 8 threads. Its clone was moved on to commits
+6b0263e and fac982a before its route stage, and no stage input up to the
+routed database differs between the three. Its placement, clock tree and routed databases are
+byte for byte those of run 36, whose inputs are the same, although run
+41 ran on 1 to 8 cores and was paused for hours. The routed database
+behind runs 40, 42 and 43 is therefore the one that a clean build of the
+current flow gives. Run 41 was stopped as its ECO round began, its clone
+was moved to commit 623dd49 (the ECO of commit 9f2cc9d), and ``make eco``
+was started there at 8 threads.

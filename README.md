@@ -39,8 +39,8 @@ folder (`runs/release-1.0.rst`).
 The figures below come from run 32 (commit `c267f05`) unless a row names
 another run. The function figures come from commit `2d7262e`, the mutant
 figures from commit `5ec8531`. `.ci/run` passed 10 of 10 steps in a clean
-clone with an empty HOME at commit `0fdfb1b` (and at `c267f05`, the flow
-of release 1.0.1).
+clone with an empty HOME at commit `623dd49` in 20 minutes (and at
+`c267f05`, the flow of release 1.0.1).
 
 The flow on this branch has changed since `c267f05`: one clock tree per
 band (`983a9f0`), two global-route repair rounds (`3b879bc`), delay
@@ -190,12 +190,15 @@ targets there):
   extraction before the ECO round, against -0.424 and -0.253 ns in run
   32 (`runs/run-34.rst`). Its ECO round was not run to its end: runs
   40 and 42 take its routed database further with newer ECO rounds
-  (`runs/run-39.rst`). No whole run of the current flow from an empty
-  build folder has ended yet; run 41 (`e476354`) was in its placement
-  stage at this writing. The whole flow takes about six to seven hours
-  at 8 threads on this machine, so a clean run spans two sessions and is
-  resumed by make, which redoes a stage only when its inputs' content
-  changed;
+  (`runs/run-39.rst`). Run 41, `make signoff` of `e476354` from an empty
+  build folder, reached a routed database byte for byte equal to run
+  36's, so runs 40, 42 and 43 start from the routed database that a
+  clean build of the current flow gives; its ECO round (commit
+  `9f2cc9d`) was running at this writing. No whole run of the current
+  flow from an empty build folder has ended yet. The whole flow takes
+  about six to seven hours at 8 threads on this machine, so a clean run
+  spans two sessions and is resumed by make, which redoes a stage only
+  when its inputs' content changed;
 - timing-driven global placement stops in the placer with RSZ-2008 (runs
   place-17b, place-17c and 26), so it stays off;
 - the committed views and `runs/signoff.csv` are run 32's; a layout
