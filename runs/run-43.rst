@@ -142,7 +142,23 @@ Hold, fast (ns)                     -0.006, 1 endpoint     -0.018, 2 endpoints
 Slew misses (slow)                  40                     23
 SRAM output load misses (slow)      1                      2
 Clock slew misses (typical)         3                      0
+Register skew, slow / fast (ns)     0.349 / 0.198          0.385 / 0.201
+Window distance (um)                144.5                  284.8
+Power (mW), IR drop                 104.4, 0.16%           104.8, 0.18%
+DRC, LVS, antenna, router check     pass                   pass
+Groups passed                       26                     26
 =================================== ====================== ======================
+
+Lines from sign-off's worst setup path (func, slow corner; fanout, load
+in fF, slew, delay and time in ns):
+
+.. code-block:: text
+
+       2   13.3776  0.0774  0.3900   3.8423 v u_matcher/g_lane[0].u_lane/target[8]$_DFFE_PN0P_/Q
+       1  112.2755  1.5237  1.2425  10.8356 v u_matcher/g_lane[0].u_lane/_3417_/Y (sg13g2_nand3_1)
+                    1.5242  0.0244  10.8600 v u_matcher/g_lane[0].u_lane/result_column[8]$_DFF_P_/D
+                                     9.8149   data required time
+                                    -1.0451   slack (VIOLATED)
 
 The two worst endpoints, ``result_column[8]`` of lane 0 (-1.045 ns) and
 ``result_column[7]`` of lane 3 (-0.709 ns), are flops that the first
@@ -187,6 +203,13 @@ Its estimate after legalization was -0.410 ns of setup (TNS -2.44 ns),
 +0.080 ns of hold (fast) and 5 slew and load misses, and 3,739 nets went
 to the reroute.
 
+The reroute of the 3,739 nets had 38,240, 16,917, 15,079, 10,342, 9,297
+and 8,193 markers after its first six detailed routing iterations, about
+20 minutes each at 7 threads, most of them shorts on Metal2 (4,608 of
+9,297 after the fifth). The full reroute of run 42 had 682 after its
+sixth. Run 43 was stopped there, unfinished, so it has no final database
+and no sign-off figures.
+
 A first start of run 43 with commit 38376ef (flops resized, no limit on
 the legalizer) had the same estimate with 429 cells legalized at once,
 one of them moved 251.9 um, and 932 nets to reroute; it was stopped for
@@ -208,3 +231,30 @@ behind runs 40, 42 and 43 is therefore the one that a clean build of the
 current flow gives. Run 41 was stopped as its ECO round began, its clone
 was moved to commit 623dd49 (the ECO of commit 9f2cc9d), and ``make eco``
 was started there at 8 threads.
+
+7 Kept wires over changed cells
+===============================
+
+Most of run 43's markers were shorts on Metal2, and 1,779 nets that kept
+their wires had Metal1 or Metal2 wire over one of the 2,310 cells that
+the trim round added, moved or resized. A trial rerouted those nets as
+well, 5,518 nets in all, on run 43's repaired database at 7 threads
+(wires of the 1,779 destroyed, their guides kept). Its marker counts
+were 42,137, 18,588 and 16,102 after the first three iterations, no
+better than run 43's, so the cause is not the kept wires over the
+changed cells alone, and the change was not taken. The trial was still
+running at this writing.
+
+8 Open after this record
+========================
+
+The trim round's repair recovers most of what the full reroute loses
+(run 43: from -1.045 to -0.410 ns on its estimate), but its reroute of
+the touched nets does not converge in the time that a full reroute
+takes, so the round has not yet reached a final database. The first
+round of commit 9f2cc9d (flops at their size, legalizer within 50 um)
+was running on run 41's routed database at the end of this record: its
+repair read -0.640 ns before and -0.286 ns after legalization (175 cells
+without room within 50 um, 22 after 45,166 neighbours were freed, up to
+103.5 um with every cell free, 7,489 nets moved), and its full reroute
+had 42,156, 22,298 and 21,516 markers after three iterations.

@@ -109,6 +109,9 @@ trim-40d  (30)    12    trim  -0.39(28) -3.53    0.08 (28) not run  not run not 
 run-42    (26)    12    eco   -1.05(29) -4.49    -0.02(29) 0        0       not read
 run-42    (26)    12    final -1.045    -4.48    -0.018    0        0 (7)   1.167 (24)
 run-43    (31)    12    trim  -0.41(28) -2.44    0.08 (28) not run  (32)    not read
+trim-43k  (33)    12    trim  not read  not read not read  not run  stopped not read
+run-41    e476354 12    drt   -0.19(34) -0.68    -0.06(34) 0        0       not read
+run-41    (35)    12    eco   -0.29(28) -1.93    0.08 (28) not run  not run not read
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -234,9 +237,19 @@ markers, that of trial b after two.
 (31) Run 42's rerouted database with the trim round of commit 9f2cc9d
 (``run-43.rst``, section 5).
 
-(32) The reroute of the trim round's nets had 38,240, 16,917, 15,079 and
-10,342 markers after its first four iterations (about 25 minutes each
-at 7 threads).
+(32) The reroute of the trim round's nets had 38,240, 16,917, 15,079,
+10,342, 9,297 and 8,193 markers after its first six iterations (about 20
+minutes each at 7 threads) and was stopped.
+
+(33) Run 43's repaired database with 1,779 more nets rerouted, whose
+kept wires crossed the changed cells (``run-43.rst``, section 7); 16,102
+markers after three iterations.
+
+(34) Run 41's routed database is byte for byte run 36's, so the figures
+are run 36's.
+
+(35) Run 41's routed database with the first ECO round of commit 9f2cc9d
+(clone at 623dd49), in its reroute at the end of the record.
 
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst

@@ -65,8 +65,9 @@ keeps flops at their size and holds the legalizer within 50 um
 clocks for registers that end failing setup paths, and a reroute of only
 the nets that it touched. On run 42's rerouted database the trim round's
 repair read -0.410 ns after legalization (from -1.045 ns), but its reroute
-still had 9,297 router markers after five iterations and was unfinished
-at this writing (run 43, `runs/run-43.rst`).
+still had 8,193 router markers after six iterations and was stopped
+(run 43, `runs/run-43.rst`); the trim round has not yet reached a final
+database.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -176,9 +177,11 @@ targets there):
   (144.5 um in run 40);
 - the trim round (`f75fced`) is untried to its end: on run 42's rerouted
   database its reroute of 3,739 nets had 38,240 router markers after the
-  first iteration and 9,297 after the fifth (about 20 minutes an
-  iteration at 7 threads), where the full reroute had 41,348 and 682,
-  and was still running at this writing (run 43);
+  first iteration and 8,193 after the sixth (about 20 minutes an
+  iteration at 7 threads, most of them shorts on Metal2), where the full
+  reroute had 41,348 and 682, and it was stopped (run 43). Rerouting the
+  kept nets whose wires cross the changed cells as well did not help in
+  a trial;
 - the clean rebuild: run 32, `make signoff` of commit `c267f05` in a
   fresh clone with an empty build folder at 8 threads, ran to its end
   (resumed by make in a second session; about seven hours of machine
