@@ -28,6 +28,14 @@ all: final
 # Stage inputs
 # ----------------------------------------------------------------------------
 
+# The finishing steps start from the trimmed database, or with
+# FINAL_FROM=eco from the first round's, without the trim round; the
+# final stage's stamp holds the database that it starts from.
+FINAL_FROM ?= trim
+ifeq ($(filter $(FINAL_FROM),trim eco),)
+$(error FINAL_FROM is $(FINAL_FROM), not trim or eco)
+endif
+
 INPUTS_synth     = $(RTL) constraints/func.sdc flow/config.mk flow/synth.mk
 INPUTS_floorplan = $(WORK)/synth.odb flow/config.mk flow/floorplan.mk \
                    flow/floorplan.tcl flow/scan_replace.tcl \
@@ -52,7 +60,7 @@ INPUTS_trim_repair = $(WORK)/eco.odb constraints/func.sdc flow/extract.tcl flow/
                      flow/eco_corners.tcl flow/spef_scale.py flow/set_rc.tcl
 INPUTS_trim      = $(WORK)/trim_repair.odb $(WORK)/trim_nets.txt constraints/func.sdc \
                    flow/extract.tcl flow/eco_route.tcl flow/eco_corners.tcl flow/spef_scale.py
-INPUTS_final     = $(WORK)/trim.odb flow/config.mk
+INPUTS_final     = $(WORK)/$(FINAL_FROM).odb flow/config.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -73,7 +81,7 @@ $(STAMPS)/eco_repair.sha256: $(WORK)/route.odb
 $(STAMPS)/eco.sha256:       $(WORK)/eco_repair.odb
 $(STAMPS)/trim_repair.sha256: $(WORK)/eco.odb
 $(STAMPS)/trim.sha256:      $(WORK)/trim_repair.odb
-$(STAMPS)/final.sha256:     $(WORK)/trim.odb
+$(STAMPS)/final.sha256:     $(WORK)/$(FINAL_FROM).odb
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -157,18 +165,22 @@ $(WORK)/trim_repair.odb: $(STAMPS)/trim_repair.sha256
 	  test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
 
+# The trim round reroutes the nets that it touched (nets) or, with
+# TRIM_REROUTE=full, the whole design; as with ECO_REROUTE, the choice is
+# not part of the stamp.
+TRIM_REROUTE ?= nets
 trim: $(WORK)/trim.odb
 $(WORK)/trim.odb: $(STAMPS)/trim.sha256
 	ODB=$(WORK)/trim_repair.odb NETS=$(WORK)/trim_nets.txt SDC=constraints/func.sdc \
-	  REROUTE=nets OUTPUT=$@.tmp REPORTS_DIR=$(WORK)/reports/trim \
+	  REROUTE=$(TRIM_REROUTE) OUTPUT=$@.tmp REPORTS_DIR=$(WORK)/reports/trim \
 	  openroad -threads $(NUM_CORES) -no_init -exit flow/eco_route.tcl 2>&1 | tee $(WORK)/trim_route.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
 
-# The finishing steps start from the trimmed database
+# The finishing steps start from the trimmed database (FINAL_FROM above)
 final: $(WORK)/final.odb
 $(WORK)/final.odb: $(STAMPS)/final.sha256
-	cp $(WORK)/trim.odb $(RESULTS)/5_route.odb
+	cp $(WORK)/$(FINAL_FROM).odb $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 	cp $(RESULTS)/6_final.gds $(WORK)/final.gds
 	cp $(RESULTS)/6_final.v $(WORK)/final.v

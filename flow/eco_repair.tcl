@@ -43,6 +43,8 @@ if {$round ni {first trim}} {
   puts "ERROR: ROUND is $round, not first or trim"
   exit 1
 }
+# The hold loop below counts its own rounds
+set eco_round $round
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source $flow_dir/eco_corners.tcl
@@ -439,8 +441,174 @@ proc unlock_all {cells} {
   }
 }
 
+# One legalization try within the limit; returns the cells that the placer
+# could not place (none when it succeeded). A failure that names no cell,
+# or a cell that the database lacks, stops the round.
+proc legalize_try {limit} {
+  set block [ord::get_db_block]
+  utl::teeStringBegin
+  set failed [catch {detailed_placement -max_displacement $limit} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return {}
+  }
+  set count 0
+  regexp {DPL-0034\] Detailed placement failed on the following (\d+) instances} $log -> count
+  set cells {}
+  foreach line [split $log "\n"] {
+    if {[regexp {DPL-0035\]\s+(\S+)} $line -> name]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        puts "ERROR: legalization names cell $name, which the database lacks"
+        exit 1
+      }
+      lappend cells $inst
+    }
+  }
+  if {[llength $cells] == 0 || [llength $cells] != $count} {
+    puts "ERROR: legalization failed ($message) and named [llength $cells] of $count cells"
+    exit 1
+  }
+  return $cells
+}
+
 stamp legalization
-set legal [expr {![catch {detailed_placement -max_displacement 50} message]}]
+set failing [legalize_try 50]
+set message "[llength $failing] cells without room"
+
+# Frees the locked cells within reach of the given cells; returns how many
+proc free_near {cells locked reach_x reach_y} {
+  set bucket 40000
+  set index [dict create]
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    dict lappend index "[expr {$x / $bucket}],[expr {$y / $bucket}]" $inst
+  }
+  set freed 0
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] ne "LOCKED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set bx [expr {$x / $bucket}]
+    set by [expr {$y / $bucket}]
+    set near 0
+    for {set i -1} {$i <= 1 && !$near} {incr i} {
+      for {set j -1} {$j <= 1 && !$near} {incr j} {
+        set key "[expr {$bx + $i}],[expr {$by + $j}]"
+        if {![dict exists $index $key]} {
+          continue
+        }
+        foreach other [dict get $index $key] {
+          set obox [$other getBBox]
+          if {[$box xMax] >= [$obox xMin] - $reach_x && [$box xMin] <= [$obox xMax] + $reach_x
+              && [$box yMax] >= [$obox yMin] - $reach_y && [$box yMin] <= [$obox yMax] + $reach_y} {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if {$near} {
+      $inst setPlacementStatus PLACED
+      incr freed
+    }
+  }
+  return $freed
+}
+
+# The trim round keeps only the changes that fit among the locked cells. A
+# resized cell that finds no room within 50 um gets its old size back and
+# place, and a new buffer or diode that finds none is taken out, except a
+# hold buffer or a buffer on a clock path: that one, and a cell that was
+# there before, gets the locked cells within 20 um in its own and the next
+# three rows freed. The placer then tries again, twice within 50 um, then
+# within 100 and 150 um. Run 43's trim round freed the neighbours of every
+# changed cell and then every cell instead, moved cells up to 100 um and
+# left 3,739 nets to reroute, and its reroute of them among the kept wires
+# did not converge (8,193 markers after six iterations), where 788 nets
+# picked at random on the same database rerouted to 1,494 markers in the
+# first iteration. Trials of these passes on run 42's database that took
+# hold buffers out, or clock path buffers, left hold at -0.332 and -0.210
+# ns (estimates): a later capture clock is also a later launch.
+if {$eco_round eq "trim"} {
+  set undone 0
+  set taken_out 0
+  set freed 0
+  set limits {50 50 100 150}
+  for {set pass 1} {$pass <= [llength $limits] && [llength $failing]} {incr pass} {
+    set buffers {}
+    set stay {}
+    foreach inst $failing {
+      set name [$inst getName]
+      set master [$inst getMaster]
+      if {[dict exists $cell_before $name]} {
+        lassign [dict get $cell_before $name] old_master origin
+        if {$old_master ne [$master getName]} {
+          $inst swapMaster [[ord::get_db] findMaster $old_master]
+          $inst setOrigin {*}$origin
+          incr undone
+        } else {
+          lappend stay $inst
+        }
+      } elseif {[string match sg13g2_antenna* [$master getName]]} {
+        odb::dbInst_destroy $inst
+        incr taken_out
+      } elseif {[regexp {(^|/)(hold|eco_hold_|eco_capture_|eco_skew_|eco_gate_|eco_clock_split_)[0-9]+$} $name]
+                || [$master getName] eq $hold_cell} {
+        lappend stay $inst
+      } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dly* [$master getName]]} {
+        lappend buffers $inst
+      } else {
+        puts "ERROR: new cell $name ([$master getName]) found no room and is not a buffer or diode"
+        exit 1
+      }
+    }
+    # In the database, so that nothing else is touched: the buffer's loads
+    # go to its input net. remove_buffers takes patterns, which these
+    # escaped names do not match, and it strips every buffer that it may
+    # when no argument matches.
+    foreach inst $buffers {
+      set in_net NULL
+      set out_net NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$iterm isInputSignal]} {
+          set in_net [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+          set out_net [$iterm getNet]
+        }
+      }
+      if {$in_net eq "NULL" || $out_net eq "NULL" || [$out_net getBTermCount] > 0} {
+        puts "ERROR: buffer [$inst getName] cannot be taken out (input $in_net, output $out_net)"
+        exit 1
+      }
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $in_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      incr taken_out
+    }
+    if {[llength $stay]} {
+      incr freed [free_near $stay $locked 20000 [expr {3 * 3780}]]
+    }
+    set limit [lindex $limits [expr {$pass - 1}]]
+    puts "ECO trim legalization pass $pass: [llength $failing] cells without room; sizes undone $undone, cells taken out $taken_out, neighbours freed $freed; next try within $limit um"
+    set failing [legalize_try $limit]
+  }
+  set message "[llength $failing] cells without room after the trim passes"
+}
+set legal [expr {[llength $failing] == 0}]
 if {!$legal} {
   puts "ECO: legalization with locked cells failed ($message)"
   set reach_x 20000
@@ -481,7 +649,9 @@ if {!$legal} {
     }
   }
   puts "ECO: $freed neighbours freed"
-  set legal [expr {![catch {detailed_placement -max_displacement 50} message]}]
+  set failing [legalize_try 50]
+  set message "[llength $failing] cells without room"
+  set legal [expr {[llength $failing] == 0}]
 }
 unlock_all $locked
 
