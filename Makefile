@@ -246,6 +246,9 @@ SIGNOFF_EXTRACT := build/signoff/extract/howlite
 # leaves the whole run to report it. The project's own checks follow the
 # whole run on the same layout.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+# The views and own checks run in sub-makes, which make's -o option does
+# not reach: run 41's make signoff -o eco.odb restarted the first ECO
+# round there. With -o, run the four steps below by hand, each with -o.
 SIGNOFF_ARGS ?=
 signoff: $(WORK)/final.odb
 	-signoff run signoff/howlite.toml -j $(NUM_CORES) --only parasitics --out $(SIGNOFF_EXTRACT)

@@ -112,6 +112,11 @@ run-43    (31)    12    trim  -0.41(28) -2.44    0.08 (28) not run  (32)    not 
 trim-43k  (33)    12    trim  not read  not read not read  not run  stopped not read
 run-41    e476354 12    drt   -0.19(34) -0.68    -0.06(34) 0        0       not read
 run-41    (35)    12    eco   -0.29(28) -1.93    0.08 (28) not run  not run not read
+run-41    (35)    12    eco   -1.41(29) -69.2    -0.13(29) 0        0       not read
+trim-44a  (36)    12    trim  -0.49(28) not read -0.33(28) not run  not run not read
+trim-44b  (36)    12    trim  -0.49(28) not read -0.21(28) not run  not run not read
+trim-44c  (36)    12    trim  -0.49(28) -3.53    0.15 (28) not run  (37)    not read
+trim-41   (38)    12    trim  -0.73(28) -6.79    0.08 (28) not run  (38)    not read
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -249,7 +254,20 @@ markers after three iterations.
 are run 36's.
 
 (35) Run 41's routed database with the first ECO round of commit 9f2cc9d
-(clone at 623dd49), in its reroute at the end of the record.
+(clone at 623dd49); the second row is after its full reroute, hold at
+the fast corner (-0.219 ns at the slow one; ``run-44.rst``, section 3).
+
+(36) The trim round's repair session on run 42's rerouted database,
+with the passes of commit 6fd966f that keep only the changes that fit
+(trials T1 to T3, ``run-44.rst``, section 2): a took hold and clock path
+buffers out as well, b clock path buffers, c (the commit) neither.
+
+(37) The reroute of trial c's 3,067 nets among the kept wires had 34,350
+and 14,258 markers after its first two iterations and was stopped.
+
+(38) The trim round of commit 6fd966f on run 41's rerouted database
+(``run-44.rst``, section 4); its reroute of 5,479 nets had 39,438
+markers at 70% of its first iteration and was stopped.
 
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst
@@ -276,7 +294,9 @@ band, the second global-route repair round, hold delay cells),
 ``run-39.rst`` (runs 39 to 42: early clock branches delayed, setup
 buffers and the scaled extraction in the ECO round), ``run-43.rst``
 (runs 42 and 43, the trim round, flops kept at their size and the
-legalizer held within 50 um), ``release-1.0.rst`` and ``release-1.0.1.rst`` (the release records, the
+legalizer held within 50 um), ``run-44.rst`` (why the trim round's
+reroute does not converge, legalization trials, run 41's ECO round and
+sign-off), ``release-1.0.rst`` and ``release-1.0.1.rst`` (the release records, the
 latter with run 32's sign-off) and
 ``function.rst`` for the function checks. The layout picture
 ``place.png`` is that of run place-07, and ``route.png`` that of the

@@ -257,8 +257,11 @@ with sign-off's extraction at the slow, typical and fast corners; then
 fresh global routing, with up to four antenna rounds), then a trim round
 on the rerouted database (`make trim-repair`: the same repairs on its
 own extraction, with buffers after slow clock gate outputs and later
-clocks for registers that end failing paths; `make trim`: only the nets
-that it touched are routed again). `make signoff`
+clocks for registers that end failing paths, and only the changes that
+fit among the locked cells; `make trim`: only the nets that it touched
+are routed again, or the whole design with `TRIM_REROUTE=full`).
+`FINAL_FROM=eco` starts the finishing steps from the first round's
+database, without the trim round. `make signoff`
 runs sign-off's export and extraction alone (`--only parasitics`, in
 `build/signoff/extract`), writes the hand-off views from them with
 `make views` and checks their ports, then runs the whole `signoff run`,
@@ -270,7 +273,10 @@ one fails. `make estimate-check` compares the global-route estimate with
 sign-off's extraction on the 100 worst endpoints. A release is
 `make signoff`, the LEF and Liberty copied to `views/` and committed,
 then `signoff run signoff/howlite.toml --release`. `build/`
-should be a link to a cache folder.
+should be a link to a cache folder. Make's `-o` option, which takes a
+database as it stands, does not reach the sub-makes of `make signoff`
+(views and own checks): with it, run that target's steps by hand, each
+with the same `-o`.
 
 The block has one level, so the flat timing across a hierarchy that the
 requirements ask of a partitioned design does not apply.
