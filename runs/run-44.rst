@@ -39,6 +39,10 @@ Spacing, Metal2           L alone  547
 They lie in one band: 9,741 of the 13,325 lie between y = 800 and
 900 um (9,536 of them at x below 1,000 um), and 12,536 between y = 700
 and 900 um; the 100 um square at x = 700, y = 800 um alone holds 1,959.
+That band runs along the pin edge of the left upper row buffer SRAM
+(``u_rowbuf_left0``, x = 10 to 795 um, its lower edge at y = 899.6 um,
+pins facing the logic below it), into the window control and lanes in
+the middle band (``route-41.png``).
 
 Stale guides. 714 of the 3,739 listed nets had a pin outside every one
 of their route guides. The repair session ends the global router's
@@ -95,7 +99,18 @@ neighbours and placed every cell at its try within 150 um, with no cell
 free beyond those, and 5,409 nets to reroute instead of 7,489 (its
 count is of cells that kept their size; its 417 resized cells are not
 in it); but its
-passes add up, and tie cells and gates moved up to 215 um. None was
+passes add up, and tie cells and gates moved up to 215 um. Two more
+trials aimed at a round that moves no cell that it did not change, so
+that its nets could be rerouted among kept wires: L5 (the passes with
+four tries within 50 um, hold and clock path buffers taken out from the
+third) still fell to the fallback with 10 cells that had been there
+before and 6,131 nets, whose reroute among the kept wires had 66,871
+and 30,070 markers after two iterations; L6 (no neighbour freed, undone cells locked at
+their old place, hold and clock path buffers tried within 100 um and
+taken out at the fifth pass, five clock fanout buffers and two hold
+buffers among them) placed every cell, but the undone cells' old places
+overlapped cells that the round had put there (a clock leaf buffer among
+them), and the placement check stopped the session (DPL-0033). None was
 taken; the first round keeps its fallback. Every
 trial read the same estimate after legalization as run 41 (-0.286 ns),
 which suggests that the estimate does not see a moved cell: the nets of

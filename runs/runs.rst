@@ -302,4 +302,5 @@ latter with run 32's sign-off) and
 ``place.png`` is that of run place-07, and ``route.png`` that of the
 final database of run 32, the release 1.0.1 layout (``flow/layout_image.tcl``, scaled to
 1,000 pixels and 64 colours with ImageMagick's ``convert``); ``route-42.png``
-is that of run 42's final database, made the same way.
+is that of run 42's final database, and ``route-41.png`` that of run 41's
+(finishing steps without the trim round), made the same way.

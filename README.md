@@ -39,7 +39,7 @@ folder (`runs/release-1.0.rst`).
 The figures below come from run 32 (commit `c267f05`) unless a row names
 another run. The function figures come from commit `2d7262e`, the mutant
 figures from commit `5ec8531`. `.ci/run` passed 10 of 10 steps in a clean
-clone with an empty HOME at commit `623dd49` in 20 minutes (and at
+clone with an empty HOME at commit `6fd966f` in 20 minutes (and at
 `c267f05`, the flow of release 1.0.1).
 
 The flow on this branch has changed since `c267f05`: one clock tree per
@@ -61,13 +61,21 @@ and its legalization moved 276 and 284 um (the next endpoint misses by
 0.320 ns), and meets clock slew (rows marked run 42). Since then the ECO
 keeps flops at their size and holds the legalizer within 50 um
 (`9f2cc9d`), and a trim round follows the full reroute (`f75fced`,
-`38376ef`): buffers after clock gate outputs over 0.3 ns of slew, later
-clocks for registers that end failing setup paths, and a reroute of only
-the nets that it touched. On run 42's rerouted database the trim round's
-repair read -0.410 ns after legalization (from -1.045 ns), but its reroute
-still had 8,193 router markers after six iterations and was stopped
-(run 43, `runs/run-43.rst`); the trim round has not yet reached a final
-database.
+`38376ef`, `6fd966f`): buffers after clock gate outputs over 0.3 ns of
+slew, later clocks for registers that end failing setup paths, only the
+changes that fit among the locked cells, and a reroute of only the nets
+that it touched. Run 41, the first round of `9f2cc9d` on the routed
+database of a clean build (byte for byte run 36's), read -0.286 ns on its
+estimate, but with the 50 um limit 175 cells found no room, the
+legalizer's last fallback moved 3,133 cells that kept their size, and
+after the full reroute sign-off read setup -1.406 ns (TNS -69.2 ns) and
+hold -0.132 ns (fast); its finishing steps ran without the trim round
+(`FINAL_FROM=eco`), and its sign-off meets clock slew and every SRAM
+output load (rows marked run 41). The trim round's reroute among the
+kept wires does not converge on run 42's or run 41's rerouted database
+(the changes crowd one congested band), and a full reroute takes about
+three hours, so no trim round has yet reached a final database
+(`runs/run-44.rst`, `runs/run-43.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -147,22 +155,29 @@ Open (each is a row of `signoff/pending`, or of the project's own
 targets there):
 
 - setup at the slow corner misses by 0.868 ns in run 40 (65 endpoints,
-  TNS -12.5 ns) and by 1.045 ns in run 42 (36 endpoints, TNS -4.48 ns;
-  0.912 ns and 256 endpoints in run 32), on paths from the lane target
+  TNS -12.5 ns), by 1.045 ns in run 42 (36 endpoints, TNS -4.48 ns) and
+  by 1.406 ns in run 41 (179 endpoints, TNS -69.2 ns; 0.912 ns and 256
+  endpoints in run 32), on paths from the lane target
   registers through the lanes into the window control and the window
   slot clock gates' enables. Run 42's two worst endpoints are flops that
   the ECO round upsized and its legalization moved 276 and 284 um, and
-  its next endpoint misses by 0.320 ns. The causes read are weak drivers
+  its next endpoint misses by 0.320 ns; run 41's worst path has two
+  cells that its legalization moved 86.6 and 41.4 um although they kept
+  their size. The causes read are weak drivers
   on long lane nets (`sg13g2_o21ai_1`, `sg13g2_a21oi_2`, which have no
   larger size), the ECO round's full reroute (run 42's repair read
-  -0.143 ns before it and -1.045 ns after it), far moves in the ECO's
-  legalization (`runs/run-43.rst`), and window slot gate enables whose
+  -0.143 ns before it and -1.045 ns after it), far and many moves in the
+  ECO's legalization where the placement leaves no room (`runs/run-43.rst`,
+  `runs/run-44.rst`), and window slot gate enables whose
   gate clocks arrive 1.1 to 1.5 ns before their registers while those
   registers launch failing paths themselves. Earlier causes are in
   `runs/run-21.rst`, `runs/run-24.rst` and `runs/run-39.rst`;
 - hold by 0.018 ns at the fast corner in run 42 (2 endpoints, from the
-  input port `s_right_tdata[2]`; run 40: 0.006 ns, 1 endpoint), 23 slew
-  and 2 SRAM output load misses in run 42 (40 and 1 in run 40), led by
+  input port `s_right_tdata[2]`; run 40: 0.006 ns, 1 endpoint; run 41:
+  0.132 ns fast and 0.219 ns slow, 177 endpoints fast, worst a scan path
+  from the window control into the right row buffer whose clocks arrive
+  0.386 ns apart), 23 slew and 2 SRAM output load misses in run 42 (40
+  and 1 in run 40; 16 and none in run 41), led by
   the nets to the far-moved flops; run 40's clock slew misses sat behind
   the depth meta 0 clock gate, whose output drove 665 um at 1.05 ns, and
   run 42 has none;
@@ -175,13 +190,15 @@ targets there):
 - the window flop to comparator distance is 284.8 um in run 42, over its
   250 um target, at a flop that the ECO's legalization moved 245 um
   (144.5 um in run 40);
-- the trim round (`f75fced`) is untried to its end: on run 42's rerouted
-  database its reroute of 3,739 nets had 38,240 router markers after the
-  first iteration and 8,193 after the sixth (about 20 minutes an
-  iteration at 7 threads, most of them shorts on Metal2), where the full
-  reroute had 41,348 and 682, and it was stopped (run 43). Rerouting the
-  kept nets whose wires cross the changed cells as well did not help in
-  a trial;
+- the trim round (`f75fced`, `6fd966f`) has not reached a final
+  database: its reroute of the nets that it touched, among the kept
+  wires, had 8,193 router markers after six iterations on run 42's
+  rerouted database (run 43), and 14,258 after two with the changes
+  that fit only (`6fd966f`), where 788 nets picked at random on the same
+  database rerouted cleanly; the markers crowd one congested band. On run
+  41's rerouted database its repair read -0.728 ns (from -1.406 ns), and
+  its reroute of 5,479 nets was stopped in its first iteration. A full
+  reroute takes about three hours at 8 threads (`runs/run-44.rst`);
 - the clean rebuild: run 32, `make signoff` of commit `c267f05` in a
   fresh clone with an empty build folder at 8 threads, ran to its end
   (resumed by make in a second session; about seven hours of machine
@@ -196,8 +213,12 @@ targets there):
   (`runs/run-39.rst`). Run 41, `make signoff` of `e476354` from an empty
   build folder, reached a routed database byte for byte equal to run
   36's, so runs 40, 42 and 43 start from the routed database that a
-  clean build of the current flow gives; its ECO round (commit
-  `9f2cc9d`) was running at this writing. No whole run of the current
+  clean build of the current flow gives. Its first ECO round (commit
+  `9f2cc9d`) and finishing steps without the trim round then ran through
+  the whole sign-off (SIGNOFF FAIL, above); a first round of commit
+  `6fd966f` began over its repaired database and was stopped, since
+  make's `-o` does not reach the sub-makes of `make signoff`, and the
+  sign-off steps were then run by hand. No whole run of the current
   flow from an empty build folder has ended yet. The whole flow takes
   about six to seven hours at 8 threads on this machine, so a clean run
   spans two sessions and is resumed by make, which redoes a stage only
