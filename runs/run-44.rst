@@ -198,3 +198,73 @@ first round's reroute lost, on its estimate, but neither of its
 reroutes can finish inside a session with a sign-off after it: the
 full reroute takes about three hours here, and the reroute among the
 kept wires does not converge.
+
+5 Run 41 through sign-off
+=========================
+
+Run 41's finishing steps ran from its first round's rerouted database
+without the trim round (``make`` with ``FINAL_FROM=eco`` and ``-o`` on
+that database, at commit 6fd966f). ``make signoff`` ran sign-off's
+extraction and then restarted the first ECO round in its ``views``
+sub-make, which make's ``-o`` does not reach; it was stopped in that
+round's reroute (its repaired database was overwritten, the rerouted
+one was not), and the views, the whole ``signoff run`` and the own
+checks were then run by hand at 8 threads, each with ``-o``.
+
+SIGNOFF FAIL, 27 groups pass (DRC in 4,421 s, LVS, antenna, IR drop,
+equivalence, gate-level simulation, crossings, clocks among them);
+failed: rebuilt (the committed views are release 1.0.1's) and record
+(power and setup against release 1.0.1's figures); open: slack and
+electrical.
+
+=================================== ======================================
+Item                                Run 41
+=================================== ======================================
+Setup, func, slow                   -1.406 ns, 179 of 14,621 endpoints,
+                                    TNS -69.2 ns; lane 2 ``target[7]`` to
+                                    ``u_window_ctrl entry_live[2]``
+Hold                                -0.219 ns slow, -0.156 ns typical,
+                                    -0.132 ns fast (45, 77 and 177
+                                    endpoints); window control FIFO entry
+                                    4 ``phase_word[45]`` to the right row
+                                    buffer's ``rd_data[18]`` scan input
+Slew, load                          16 pins over 1.0 ns at the slow corner
+                                    (worst 1.163 ns, ``u_window_ctrl``
+                                    ``_3077_/A``); no SRAM output over
+                                    64 fF
+Clock slew                          met
+Static IR drop                      0.20% (2.44 mV)
+Power                               105.81 mW
+Cell area                           1.170 mm2 (placed utilization 67.1%)
+Own: register skew                  1.144 ns slow, 0.482 ns fast (earliest
+                                    ``u_depth_ctrl g_meta[1]`` registers
+                                    at 2.605 ns, latest 3.749 ns)
+Own: window distance                191.9 um (limit 250 um)
+Own: floorplan, scan shift,         pass
+four-state
+=================================== ======================================
+
+The register skew is the largest since run 32 (0.835 ns): the depth
+meta 1 registers now arrive first, 0.7 ns before the mean, where in run
+40 the meta 0 registers were the latest. Not read further in this
+record.
+
+6 Open after this record
+========================
+
+- The first round: its 50 um limit sends the legalizer to moving
+  thousands of cells that it did not change, and the estimate after
+  legalization does not see them (-0.286 ns estimated, -1.406 ns
+  signed off). Either the round's changes must fit where they are made,
+  or the estimate must read the moved cells' nets before the round
+  ends. Neither was reached in trials L1 to L6.
+- The trim round: its repair recovers most of a reroute's loss (-1.406
+  to -0.728 ns estimated on run 41), but its reroute among kept wires
+  does not converge in the band along the left upper row buffer's pins,
+  and a full reroute takes about three hours.
+- The room: the global placer spreads the cells at its minimum feasible
+  density (0.73 in run place-14e) against a target of 0.60, and
+  the band along the SRAM pin edge and the window control leave the ECO
+  no gaps. More room there (at the frozen outline) would need a new
+  placement and therefore a rebuild of every later stage.
+- The register skew of run 41 (1.144 ns) is unread.

@@ -113,6 +113,7 @@ trim-43k  (33)    12    trim  not read  not read not read  not run  stopped not 
 run-41    e476354 12    drt   -0.19(34) -0.68    -0.06(34) 0        0       not read
 run-41    (35)    12    eco   -0.29(28) -1.93    0.08 (28) not run  not run not read
 run-41    (35)    12    eco   -1.41(29) -69.2    -0.13(29) 0        0       not read
+run-41    (39)    12    final -1.406    -69.2    -0.219    0        0 (7)   1.170 (24)
 trim-44a  (36)    12    trim  -0.49(28) not read -0.33(28) not run  not run not read
 trim-44b  (36)    12    trim  -0.49(28) not read -0.21(28) not run  not run not read
 trim-44c  (36)    12    trim  -0.49(28) -3.53    0.15 (28) not run  (37)    not read
@@ -268,6 +269,10 @@ and 14,258 markers after its first two iterations and was stopped.
 (38) The trim round of commit 6fd966f on run 41's rerouted database
 (``run-44.rst``, section 4); its reroute of 5,479 nets had 39,438
 markers at 70% of its first iteration and was stopped.
+
+(39) Run 41's finishing steps from its first round's rerouted database,
+without the trim round, and the whole sign-off (``run-44.rst``, section
+5): SIGNOFF FAIL; hold at the slow corner (-0.132 ns fast).
 
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst
