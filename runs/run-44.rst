@@ -195,9 +195,9 @@ cell, and 5,479 nets went to the reroute. That reroute among the kept
 wires had 39,438 markers at 70% of its first iteration after 16 minutes
 and was stopped. The trim round's repair recovers most of what the
 first round's reroute lost, on its estimate, but neither of its
-reroutes can finish inside a session with a sign-off after it: the
-full reroute takes about three hours here, and the reroute among the
-kept wires does not converge.
+reroutes serves yet: the full reroute takes about three hours here and
+routes every net anew, and the reroute among the kept wires does not
+converge.
 
 5 Run 41 through sign-off
 =========================
@@ -243,6 +243,19 @@ Own: window distance                191.9 um (limit 250 um)
 Own: floorplan, scan shift,         pass
 four-state
 =================================== ======================================
+
+The worst setup path's last cells in sign-off's report (func, slow
+corner; fanout, capacitance in fF, slew, delay, time in ns):
+
+::
+
+  2  33.7531 0.1483 0.4483  4.0325 ^ u_matcher/g_lane[2].u_lane/target[7]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+  ...
+  5  61.7859 0.3959 0.3691 10.2592 ^ u_matcher/u_window_ctrl/rebuffer18950/X (sg13g2_buf_1)
+  1  50.3837 0.7155 0.7847 11.0439 v u_matcher/u_window_ctrl/_3905_/Y (sg13g2_nand3_1)
+  1  47.6027 0.4321 0.6083 11.6522 ^ u_matcher/u_window_ctrl/_3907_/Y (sg13g2_nand2_1)
+            0.4324 0.0067 11.6589 ^ u_matcher/u_window_ctrl/entry_live[2]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+  data required 10.2527, arrival 11.6589, slack -1.4063 (VIOLATED)
 
 The register skew is the largest since run 32 (0.835 ns): the depth
 meta 1 registers now arrive first, 0.7 ns before the mean, where in run
