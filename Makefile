@@ -28,10 +28,12 @@ all: final
 # Stage inputs
 # ----------------------------------------------------------------------------
 
-# The finishing steps start from the trimmed database, or with
-# FINAL_FROM=eco from the first round's, without the trim round; the
-# final stage's stamp holds the database that it starts from.
-FINAL_FROM ?= trim
+# The finishing steps start from the first ECO round's rerouted database
+# (eco), or with FINAL_FROM=trim from the trim round's. The trim round's
+# reroute among the kept wires has not converged on any database yet
+# (runs 43 and 44), so the default is eco. The final stage's stamp holds
+# the database that it starts from.
+FINAL_FROM ?= eco
 ifeq ($(filter $(FINAL_FROM),trim eco),)
 $(error FINAL_FROM is $(FINAL_FROM), not trim or eco)
 endif
@@ -130,7 +132,7 @@ $(WORK)/eco_repair.odb: $(STAMPS)/eco_repair.sha256
 	  openroad -no_init -exit flow/extract.tcl > $(WORK)/extract.log 2>&1
 	ODB=$(WORK)/route.odb SDC=constraints/func.sdc SPEF=$(WORK)/reports/eco/route.spef \
 	  OUTPUT=$@.tmp NETS=$(WORK)/eco_nets.txt REPORTS_DIR=$(WORK)/reports/eco \
-	  DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
+	  DRC_REPORT=$(REPORTS)/5_route_drc.rpt REROUTE=$(ECO_REROUTE) \
 	  openroad -threads $(NUM_CORES) -no_init -exit flow/eco_repair.tcl 2>&1 | tee $(WORK)/eco_repair.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@

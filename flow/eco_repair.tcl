@@ -6,9 +6,12 @@
 # fanout split, far clock leaf buffers moved, buffers after slow clock gate
 # outputs, early clock branches delayed, antenna diodes, slew, buffers
 # after weak drivers on failing setup paths, hold and setup repair, and the
-# new and resized cells legalized around locked cells. The global router
-# updates the guides of the changed nets. The edits drop the wires of the
-# nets that they touch and keep every other wire; flow/eco_route.tcl
+# new and resized cells legalized around locked cells. Ahead of a full
+# reroute, the first round then routes every net globally, reads its slack
+# on that estimate and repairs hold there, and every wire goes. Otherwise
+# the global router updates the guides of the changed nets, and the edits
+# drop the wires of the nets that they touch and keep every other wire;
+# flow/eco_route.tcl
 # reroutes the nets listed in NETS in a session of its own, so that a
 # change to routing restarts there.
 #
@@ -22,6 +25,9 @@
 #   DRC_REPORT   optional: the router's marker report; the nets it names are
 #                rerouted as well
 #   ROUND        optional: first (default) or trim
+#   REROUTE      optional: the reroute that follows, full (default) or nets;
+#                ahead of a full reroute the first round reads its slack and
+#                repairs hold on a fresh global routing of every net
 
 foreach name {ODB SDC SPEF OUTPUT NETS REPORTS_DIR} {
   if {![info exists ::env($name)]} {
@@ -45,6 +51,16 @@ if {$round ni {first trim}} {
 }
 # The hold loop below counts its own rounds
 set eco_round $round
+
+# The reroute that follows: full (default) or nets, as flow/eco_route.tcl
+set reroute full
+if {[info exists ::env(REROUTE)]} {
+  set reroute $::env(REROUTE)
+}
+if {$reroute ni {full nets}} {
+  puts "ERROR: REROUTE is $reroute, not full or nets"
+  exit 1
+}
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source $flow_dir/eco_corners.tcl
@@ -342,6 +358,7 @@ set setup_buffer_slew 0.25
 set setup_buffer_cell sg13g2_buf_4
 source $flow_dir/eco_setup_buffers.tcl
 
+set hold_cell  sg13g2_dlygate4sd3_1
 stamp hold
 # Run signoff-16 found -0.086 ns at the fast corner after a round that met
 # a 0.05 ns margin on its own parasitics, then scaled to 0.88 at that
@@ -356,7 +373,6 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -repair_tns 100 
 # delay cell of its own while its setup slack is at least 1.5 ns; the rest
 # are listed. One round served in run 37 (21 pins, none left).
 stamp "hold delay cells"
-set hold_cell  sg13g2_dlygate4sd3_1
 set hold_fixes 0
 set dbu [$block getDbUnitsPerMicron]
 foreach round {1 2 3} {
@@ -407,31 +423,27 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal \
   -skip_buffering -skip_gate_cloning -verbose
 
 # Only new and resized cells move: every other cell is locked while the
-# placer legalizes, and restored after. A resized flop needs a gap of its new
-# width, which locked neighbours rarely leave (run eco-13: 14 of 2,390 cells
-# found none), so a failed round frees the cells within 20 um in the same or
-# the next two rows of a changed cell and legalizes again. Only where that
-# fails too does every cell move. The first two tries move no cell more
-# than 50 um, where the legalizer's own reach (240 um across, 378 um up)
-# let run 42's first round move an upsized flop by 326 um.
-set changed_cells {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  if {[dict exists $cell_before $name]} {
-    lassign [dict get $cell_before $name] master origin status
-    if {$master eq [[$inst getMaster] getName] && $origin eq [$inst getOrigin]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-      continue
-    }
-  }
-  lappend changed_cells $inst
-}
-puts "ECO cells to legalize: [llength $changed_cells], locked: [llength $locked]"
+# placer legalizes, and restored after. The tries move no cell more than
+# 20 um at first. A resized cell that finds no room gets its old size back
+# and is locked at its old place, and a new data buffer or diode that finds
+# none is taken out. A hold buffer, a buffer on a clock path or a cell that
+# the round moved on purpose is placed alone: every other cell keeps the
+# place that the last try gave it, locked, and the placer tries these within
+# 100, 150 and 300 um. Only where that fails too are the neighbours of the
+# changed cells freed, and then every cell.
+#
+# The trim round frees the locked cells within 20 um of such a cell in its
+# own and the next three rows in the 20 um tries instead. The first round
+# frees none: with neighbours freed, the estimate on a fresh global routing
+# of run 41's repaired database read -1.356 ns of setup against -0.749 ns
+# without (run 45, trial R8), since freed cells in the full window control
+# band moved 100 to 190 um (trial R4), and with the 20 um tries and the old
+# sizes locked in place it read -0.465 ns (trial R11). Run 41's first round,
+# which freed every cell after its 50 um tries, moved 3,133 cells that kept
+# their size, 543 of them over 50 um, and sign-off read -1.406 ns after its
+# reroute. Trials of the trim passes on run 42's database that took hold
+# buffers out, or clock path buffers, left hold at -0.332 and -0.210 ns
+# (estimates): a later capture clock is also a later launch.
 
 proc unlock_all {cells} {
   foreach inst $cells {
@@ -468,6 +480,17 @@ proc legalize_try {limit} {
       lappend cells $inst
     }
   }
+  if {[regexp {DPL-0035\] message limit} $log] && [llength $cells] < $count} {
+    # The logger prints a message 1,000 times a session at most; the cells
+    # that the placer left are then found on the layout
+    set cells [unplaced_cells]
+    puts "ECO legalization: $count cells without room, [llength $cells] found off their rows or overlapping"
+    if {[llength $cells] == 0} {
+      puts "ERROR: legalization failed ($message) and no cell without room was found"
+      exit 1
+    }
+    return $cells
+  }
   if {[llength $cells] == 0 || [llength $cells] != $count} {
     puts "ERROR: legalization failed ($message) and named [llength $cells] of $count cells"
     exit 1
@@ -475,9 +498,61 @@ proc legalize_try {limit} {
   return $cells
 }
 
-stamp legalization
-set failing [legalize_try 50]
-set message "[llength $failing] cells without room"
+# The movable cells that sit off a row or site, or overlap another cell
+proc unplaced_cells {} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    dict set rows $y [list $x [[$row getSite] getWidth]]
+  }
+  set cells {}
+  set by_row [dict create]
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status ni {PLACED LOCKED FIRM}} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set y [$box yMin]
+    if {$status eq "PLACED"} {
+      if {![dict exists $rows $y]} {
+        lappend cells $inst
+        continue
+      }
+      lassign [dict get $rows $y] row_x site
+      if {([$box xMin] - $row_x) % $site != 0} {
+        lappend cells $inst
+        continue
+      }
+    }
+    dict lappend by_row $y [list [$box xMin] [$box xMax] $inst $status]
+  }
+  set overlapping [dict create]
+  dict for {y entries} $by_row {
+    set previous {}
+    foreach entry [lsort -integer -index 0 $entries] {
+      lassign $entry x0 x1 inst status
+      if {[llength $previous] && $x0 < [lindex $previous 1]} {
+        foreach cell [list $inst [lindex $previous 2]] {
+          if {[$cell getPlacementStatus] eq "PLACED"} {
+            dict set overlapping [$cell getName] $cell
+          }
+        }
+      }
+      if {![llength $previous] || $x1 > [lindex $previous 1]} {
+        set previous $entry
+      }
+    }
+  }
+  foreach cell [dict values $overlapping] {
+    lappend cells $cell
+  }
+  return [lsort -unique $cells]
+}
 
 # Frees the locked cells within reach of the given cells; returns how many
 proc free_near {cells locked reach_x reach_y} {
@@ -521,39 +596,105 @@ proc free_near {cells locked reach_x reach_y} {
   return $freed
 }
 
-# The trim round keeps only the changes that fit among the locked cells. A
-# resized cell that finds no room within 50 um gets its old size back and
-# place, and a new buffer or diode that finds none is taken out, except a
-# hold buffer or a buffer on a clock path: that one, and a cell that was
-# there before, gets the locked cells within 20 um in its own and the next
-# three rows freed. The placer then tries again, twice within 50 um, then
-# within 100 and 150 um. Run 43's trim round freed the neighbours of every
-# changed cell and then every cell instead, moved cells up to 100 um and
-# left 3,739 nets to reroute, and its reroute of them among the kept wires
-# did not converge (8,193 markers after six iterations), where 788 nets
-# picked at random on the same database rerouted to 1,494 markers in the
-# first iteration. Trials of these passes on run 42's database that took
-# hold buffers out, or clock path buffers, left hold at -0.332 and -0.210
-# ns (estimates): a later capture clock is also a later launch.
-if {$eco_round eq "trim"} {
+# Master, origin and status of every cell
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getPlacementStatus]]
+  }
+  return $cells
+}
+
+# A failed try leaves the moves of the cells that it did place (trial L2 of
+# run 44: 1,603 freed neighbours off their places). Every cell that has its
+# size of the snapshot goes back to its place of the snapshot before the
+# next try, so that no cell moves further than the limit of the try that
+# succeeds; without this, a first round on run 41's routed database moved
+# 422 such cells more than 50 um, and one 243 um, in tries limited to
+# 150 um (run 45, trial R1).
+proc restore_places {before changed} {
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict exists $changed $name]} {
+      continue
+    }
+    lassign [dict get $before $name] master origin
+    if {$master eq [[$inst getMaster] getName] && $origin ne [$inst getOrigin]} {
+      $inst setOrigin {*}$origin
+      incr restored
+    }
+  }
+  return $restored
+}
+
+# Legalizes the cells that are new or resized since the snapshot
+proc legalize_changes {before tag free} {
+  global eco_round hold_cell
+  set block [ord::get_db_block]
+  set changed_cells {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master origin status
+      if {$master eq [[$inst getMaster] getName] && $origin eq [$inst getOrigin]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        continue
+      }
+    }
+    lappend changed_cells $inst
+  }
+  puts "ECO $tag cells to legalize: [llength $changed_cells], locked: [llength $locked]"
+  set changed_names [dict create]
+  foreach inst $changed_cells {
+    dict set changed_names [$inst getName] 1
+  }
+  set pinned {}
+
+  stamp "legalization $tag"
+  set near_limit 20
+  set failing [legalize_try $near_limit]
   set undone 0
   set taken_out 0
   set freed 0
-  set limits {50 50 100 150}
+  set limits [list $near_limit $near_limit 100 150 300]
+  set alone {}
   for {set pass 1} {$pass <= [llength $limits] && [llength $failing]} {incr pass} {
     set buffers {}
     set stay {}
+    set remaining {}
     foreach inst $failing {
       set name [$inst getName]
       set master [$inst getMaster]
-      if {[dict exists $cell_before $name]} {
-        lassign [dict get $cell_before $name] old_master origin
+      if {![dict exists $changed_names $name]} {
+        # A freed neighbour that found no place goes back to its own and
+        # stays locked there: placed alone instead, 27 flops and clock
+        # buffers freed this way went up to 288 um away (run 45, trial R5).
+        lassign [dict get $before $name] old_master origin
+        $inst setOrigin {*}$origin
+        $inst setPlacementStatus LOCKED
+        lappend pinned $inst
+        continue
+      }
+      if {[dict exists $before $name]} {
+        lassign [dict get $before $name] old_master origin
         if {$old_master ne [$master getName]} {
+          # Its old size fits its old place, once the new cells that the
+          # failed try put there move; it is locked there
           $inst swapMaster [[ord::get_db] findMaster $old_master]
           $inst setOrigin {*}$origin
+          $inst setPlacementStatus LOCKED
+          lappend pinned $inst
           incr undone
         } else {
           lappend stay $inst
+          lappend remaining $inst
         }
       } elseif {[string match sg13g2_antenna* [$master getName]]} {
         odb::dbInst_destroy $inst
@@ -561,6 +702,7 @@ if {$eco_round eq "trim"} {
       } elseif {[regexp {(^|/)(hold|eco_hold_|eco_capture_|eco_skew_|eco_gate_|eco_clock_split_)[0-9]+$} $name]
                 || [$master getName] eq $hold_cell} {
         lappend stay $inst
+        lappend remaining $inst
       } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dly* [$master getName]]} {
         lappend buffers $inst
       } else {
@@ -599,72 +741,191 @@ if {$eco_round eq "trim"} {
       odb::dbNet_destroy $out_net
       incr taken_out
     }
-    if {[llength $stay]} {
-      incr freed [free_near $stay $locked 20000 [expr {3 * 3780}]]
-    }
     set limit [lindex $limits [expr {$pass - 1}]]
-    puts "ECO trim legalization pass $pass: [llength $failing] cells without room; sizes undone $undone, cells taken out $taken_out, neighbours freed $freed; next try within $limit um"
-    set failing [legalize_try $limit]
-  }
-  set message "[llength $failing] cells without room after the trim passes"
-}
-set legal [expr {[llength $failing] == 0}]
-if {!$legal} {
-  puts "ECO: legalization with locked cells failed ($message)"
-  set reach_x 20000
-  set reach_y [expr {3 * 3780}]
-  set freed 0
-  # One pass over the cells against a bucket index of the changed cells
-  set bucket 40000
-  set index [dict create]
-  foreach inst $changed_cells {
-    lassign [$inst getLocation] x y
-    dict lappend index "[expr {$x / $bucket}],[expr {$y / $bucket}]" $inst
-  }
-  foreach inst $locked {
-    set box [$inst getBBox]
-    lassign [$inst getLocation] x y
-    set bx [expr {$x / $bucket}]
-    set by [expr {$y / $bucket}]
-    set near 0
-    for {set i -1} {$i <= 1 && !$near} {incr i} {
-      for {set j -1} {$j <= 1 && !$near} {incr j} {
-        set key "[expr {$bx + $i}],[expr {$by + $j}]"
-        if {![dict exists $index $key]} {
-          continue
-        }
-        foreach other [dict get $index $key] {
-          set obox [$other getBBox]
-          if {[$box xMax] >= [$obox xMin] - $reach_x && [$box xMin] <= [$obox xMax] + $reach_x
-              && [$box yMax] >= [$obox yMin] - $reach_y && [$box yMin] <= [$obox yMax] + $reach_y} {
-            set near 1
-            break
-          }
+    if {[llength $pinned]} {
+      set pinned_names [dict create]
+      foreach inst $pinned {
+        dict set pinned_names [$inst getName] 1
+      }
+      set kept {}
+      foreach inst $locked {
+        if {![dict exists $pinned_names [$inst getName]]} {
+          lappend kept $inst
         }
       }
+      set locked $kept
     }
-    if {$near} {
-      $inst setPlacementStatus PLACED
-      incr freed
+    if {$limit <= 50} {
+      if {$free && [llength $stay]} {
+        incr freed [free_near $stay $locked 20000 [expr {3 * 3780}]]
+      }
+      set restored [restore_places $before $changed_names]
+      puts "ECO $tag legalization pass $pass: [llength $failing] cells without room; sizes undone $undone, cells taken out $taken_out, neighbours freed $freed, pinned [llength $pinned], cells put back $restored; next try within $limit um"
+    } else {
+      # The cells still without room are placed alone: every other cell
+      # keeps the place that the last try within 50 um gave it and is
+      # locked there, so that only these few move further.
+      set left [dict create]
+      foreach inst $remaining {
+        dict set left [$inst getName] 1
+      }
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $left [$inst getName]]} {
+          $inst setPlacementStatus LOCKED
+          lappend alone $inst
+        }
+      }
+      # A cell that the last try put where a pinned neighbour sits moves too
+      set overlapping [free_near $pinned $alone 0 0]
+      puts "ECO $tag legalization pass $pass: [llength $failing] cells without room; sizes undone $undone, cells taken out $taken_out, pinned [llength $pinned]; placed alone, with $overlapping cells over pinned ones, within $limit um"
     }
+    set failing [legalize_try $limit]
   }
-  puts "ECO: $freed neighbours freed"
-  set failing [legalize_try 50]
-  set message "[llength $failing] cells without room"
+  unlock_all $alone
+  unlock_all $pinned
   set legal [expr {[llength $failing] == 0}]
-}
-unlock_all $locked
+  if {!$legal} {
+    puts "ECO $tag: legalization with locked cells failed ([llength $failing] cells without room)"
+    set freed [free_near $changed_cells $locked 20000 [expr {3 * 3780}]]
+    set restored [restore_places $before $changed_names]
+    puts "ECO $tag: $freed neighbours of the changed cells freed, $restored cells put back"
+    set failing [legalize_try 50]
+    set legal [expr {[llength $failing] == 0}]
+  }
+  unlock_all $locked
 
-# Where a changed cell still finds no room, every cell may move
-if {!$legal} {
-  puts "ECO: legalization with neighbours freed failed ($message), retried with every cell free"
-  detailed_placement
+  # A cell pinned back in a pass where the cells around it are placed
+  # alone can leave overlaps (9 cells in run 45, trial R6); then every cell
+  # is legalized within 20 um
+  if {$legal && [catch {check_placement} message]} {
+    puts "ECO $tag: overlaps after the passes ($message), every cell legalized within 20 um"
+    set failing [legalize_try 20]
+    set legal [expr {[llength $failing] == 0}]
+  }
+
+  # Where a changed cell still finds no room, every cell may move
+  if {!$legal} {
+    puts "ECO $tag: legalization with neighbours freed failed ([llength $failing] cells without room), retried with every cell free"
+    restore_places $before $changed_names
+    detailed_placement
+  }
+  check_placement -verbose
+
+  # Cells that kept their size and moved, by distance
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set over20 0
+  set over50 0
+  set farthest 0.0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    lassign [dict get $before $name] master origin
+    if {$master ne [[$inst getMaster] getName] || $origin eq [$inst getOrigin]} {
+      continue
+    }
+    lassign $origin x0 y0
+    lassign [$inst getOrigin] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    incr moved
+    if {$distance > 20} {
+      incr over20
+    }
+    if {$distance > 50} {
+      incr over50
+    }
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  puts [format "ECO %s legalization: %d cells kept their size and moved, %d over 20 um, %d over 50 um, farthest %.1f um" \
+    $tag $moved $over20 $over50 $farthest]
 }
-check_placement -verbose
+
+legalize_changes $cell_before repair [expr {$eco_round eq "trim"}]
 
 # The repair's estimate once every new and resized cell sits where the
-# reroute will find it
+# reroute will find it. It keeps the extracted parasitics of the nets whose
+# cells the legalizer moved: run 41's first round read -0.286 ns here and
+# sign-off -1.406 ns after the full reroute.
 report_round legalized
+
+# ----------------------------------------------------------------------------
+# Global-route pass
+# ----------------------------------------------------------------------------
+
+# A full reroute follows the first round, from a fresh global routing of
+# every net. A fresh global routing of every net on the repaired database,
+# with the fitted wire values, read -0.929, -1.312 and -0.635 ns of setup at
+# the slow corner on the repaired databases of runs 40, 41 and 42, where
+# sign-off read -0.868, -1.406 and -1.045 ns after their reroutes (run 42's
+# worst endpoints were two flops moved 276 and 284 um, its next one -0.320
+# ns). So the first round routes every net globally here and reads that
+# estimate, which sees every cell where the reroute will find it, before
+# the reroute of about three hours. The wires go, as in the full reroute.
+set global_pass [expr {$eco_round eq "first" && $reroute eq "full"}]
+if {$global_pass} {
+  stamp "global route pass"
+  global_route -end_incremental
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "ECO global route pass: wires of $destroyed nets destroyed"
+  # The capacities of flow/eco_route.tcl's full reroute
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.35
+  set_global_routing_layer_adjustment Metal3 0.2
+  set_global_routing_layer_adjustment Metal4 0.1
+  set_global_routing_layer_adjustment Metal5 0.05
+  global_route -congestion_iterations 30 \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_pass_congestion.rpt
+  # The fitted wire values stand for sign-off's slow corner, which scales
+  # the extraction by 1.12; the typical and fast corners get the
+  # capacitance scaled as sign-off scales it there. On the repaired
+  # databases of runs 40 and 41 this estimate read hold at -0.033, +0.002
+  # and -0.016 ns (slow, typical, fast) and -0.298, -0.212 and -0.177 ns,
+  # where sign-off read hold met at slow and typical and -0.006 ns fast,
+  # and -0.219, -0.156 and -0.132 ns: it errs on the safe side.
+  set tech [ord::get_db_tech]
+  set slow_scene [sta::find_scene slow]
+  foreach name {Metal2 Metal3 Metal4 Metal5} {
+    set layer [$tech findLayer $name]
+    # From SI units to the command's kohm/um and pF/um
+    set r [expr {[est::layer_resistance $layer $slow_scene] * 1e-9}]
+    set c [expr {[est::layer_capacitance $layer $slow_scene] * 1e6}]
+    foreach corner {typ fast} {
+      set factor [expr {[dict get $::corner_cap_factor $corner] / [dict get $::corner_cap_factor slow]}]
+      set_layer_rc -corner $corner -layer $name -resistance $r -capacitance [expr {$c * $factor}]
+    }
+  }
+  estimate_parasitics -global_routing
+  report_round routed
+
+  # One more repair on that estimate, for hold only, its cells legalized
+  # as above. A setup repair there read -0.090 ns before its legalization
+  # and -2.432 ns after it (run 45, trial R2), and -0.064 and -1.600 ns
+  # (trial R8): its resized cells moved 30 to 63 um and its buffers sat
+  # far from their nets. Hold needs it: the fresh routing of the clock
+  # nets moves their arrivals, and this estimate read hold at -0.277 ns
+  # slow and -0.174 ns fast in trial R11, where the extracted view read
+  # +0.153 and +0.080 ns.
+  set cell_routed [cell_snapshot]
+  global_route -start_incremental
+  stamp "hold on the global routes"
+  repair_timing -hold -hold_margin 0.02 -setup_margin 0.0 -repair_tns 100 -verbose
+  legalize_changes $cell_routed routed_hold 0
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_round routed_hold
+}
 
 # ----------------------------------------------------------------------------
 # Nets to reroute
@@ -731,8 +992,10 @@ puts "ECO nets changed or moved: $changed, named by router markers: $marked"
 # The global router ends its incremental round on the changed nets, which
 # writes their new guides into the database. Every wire stays; the route
 # session destroys the listed nets' wires only.
-stamp "global route"
-global_route -end_incremental
+if {!$global_pass} {
+  stamp "global route"
+  global_route -end_incremental
+}
 
 # A net whose pins share one routing cell gets no guide from the incremental
 # round, and the router needs one: in a trim round of run 40's database, 7
