@@ -468,6 +468,10 @@ proc legalize_try {limit} {
   regexp {DPL-0034\] Detailed placement failed on the following (\d+) instances} $log -> count
   set cells {}
   foreach line [split $log "\n"] {
+    if {[regexp {DPL-0035\] message limit} $line]} {
+      set ::placer_names_spent 1
+      continue
+    }
     if {[regexp {DPL-0035\]\s+(\S+)} $line -> name]} {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} {
@@ -480,7 +484,7 @@ proc legalize_try {limit} {
       lappend cells $inst
     }
   }
-  if {[regexp {DPL-0035\] message limit} $log] && [llength $cells] < $count} {
+  if {[info exists ::placer_names_spent] && [llength $cells] < $count} {
     # The logger prints a message 1,000 times a session at most; the cells
     # that the placer left are then found on the layout
     set cells [unplaced_cells]

@@ -2,9 +2,9 @@
 .. run-44.rst  The trim round's reroute and legalization, run 41 finished
 .. ==========================================================================
 
-=================================================================
-Runs 41, 44 and 45: the trim round's reroute and legalization
-=================================================================
+=============================================================
+Runs 41 and 44: the trim round's reroute and legalization
+=============================================================
 
 Run 43 (the record *Runs 42 and 43*, section 5) stopped in the trim
 round's reroute of 3,739 nets, which still had 8,193 markers after six
