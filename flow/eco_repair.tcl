@@ -61,6 +61,9 @@ if {$reroute ni {full nets}} {
   puts "ERROR: REROUTE is $reroute, not full or nets"
   exit 1
 }
+# Ahead of a full reroute the first round reads its slack on a fresh global
+# routing of every net, and repairs hold there (the global-route pass below)
+set global_pass [expr {$eco_round eq "first" && $reroute eq "full"}]
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source $flow_dir/eco_corners.tcl
@@ -359,6 +362,16 @@ set setup_buffer_cell sg13g2_buf_4
 source $flow_dir/eco_setup_buffers.tcl
 
 set hold_cell  sg13g2_dlygate4sd3_1
+# Hold is repaired here on the extracted view only when no global-route pass
+# follows. Ahead of a full reroute these repairs fixed hold for clock
+# arrivals that the reroute changes: on run 41's routed database the
+# global-route estimate read hold at -0.277 ns after them, and the 110 or so
+# hold buffers that found no room within 20 um, placed alone, took setup
+# there from -0.622 to -0.892 ns with the pass's own hold repair (run 45,
+# trials R9 and R11). Without them the pass alone took hold from -0.263 to
+# +0.115 ns (slow) and +0.020 ns (fast) and left setup at -0.478 ns
+# (trial R12).
+if {!$global_pass} {
 stamp hold
 # Run signoff-16 found -0.086 ns at the fast corner after a round that met
 # a 0.05 ns margin on its own parasitics, then scaled to 0.88 at that
@@ -413,6 +426,7 @@ foreach round {1 2 3} {
   }
 }
 puts "ECO hold delay cells: $hold_fixes"
+}
 # Setup by sizing and pin swaps only. On the routed database every rebuffer
 # try failed (RSZ-0075 with the guides of the route stage; after a fresh
 # global route RSZ-0075 and then a stop with RSZ-0074; a crash without
@@ -867,7 +881,6 @@ report_round legalized
 # ns). So the first round routes every net globally here and reads that
 # estimate, which sees every cell where the reroute will find it, before
 # the reroute of about three hours. The wires go, as in the full reroute.
-set global_pass [expr {$eco_round eq "first" && $reroute eq "full"}]
 if {$global_pass} {
   stamp "global route pass"
   global_route -end_incremental
