@@ -118,6 +118,10 @@ trim-44a  (36)    12    trim  -0.49(28) not read -0.33(28) not run  not run not 
 trim-44b  (36)    12    trim  -0.49(28) not read -0.21(28) not run  not run not read
 trim-44c  (36)    12    trim  -0.49(28) -3.53    0.15 (28) not run  (37)    not read
 trim-41   (38)    12    trim  -0.73(28) -6.79    0.08 (28) not run  (38)    not read
+trial-R1  (40)    12    eco   -1.81(41) -73.2    -0.18(41) not run  not run not read
+trial-R11 (40)    12    eco   -0.47(41) -9.74    -0.17(41) not run  not run not read
+trial-R12 (40)    12    eco   -0.48(41) -10.8    0.02 (41) not run  not run not read
+run-45    10fdf0a 12    eco   -0.56(41) -17.5    0.02 (41) not run  not run not read
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -274,6 +278,19 @@ markers at 70% of its first iteration and was stopped.
 without the trim round, and the whole sign-off (``run-44.rst``, section
 5): SIGNOFF FAIL; hold at the slow corner (-0.132 ns fast).
 
+(40) The first ECO round on run 41's routed database (byte for byte run
+36's) in trials of its legalization (the record *Run 45: the first ECO
+round judged before its reroute*, section 2): R1 legalized as commit
+9f2cc9d, R11 and R12 as commits ed83188 and 10fdf0a (R12 without the
+hold repair on the extraction, at 3 threads); run 45 is ``make eco`` of
+10fdf0a at 12 threads in a clone that holds run 41's build folder.
+
+(41) On a fresh global routing of every net of the repaired database,
+with the fitted wire values and the capacitance scaled by corner as
+sign-off scales it, before the reroute; hold at the fast corner, after
+the round's hold repair on that estimate where it has one (R11 and R1
+have none).
+
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst
 paths, and run place-07 is the first to meet both the placement slack
@@ -301,7 +318,9 @@ buffers and the scaled extraction in the ECO round), ``run-43.rst``
 (runs 42 and 43, the trim round, flops kept at their size and the
 legalizer held within 50 um), ``run-44.rst`` (why the trim round's
 reroute does not converge, legalization trials, run 41's ECO round and
-sign-off), ``release-1.0.rst`` and ``release-1.0.1.rst`` (the release records, the
+sign-off), ``run-45.rst`` (the first ECO round judged on a fresh global
+routing before its reroute, legalization trials, run 45),
+``release-1.0.rst`` and ``release-1.0.1.rst`` (the release records, the
 latter with run 32's sign-off) and
 ``function.rst`` for the function checks. The layout picture
 ``place.png`` is that of run place-07, and ``route.png`` that of the

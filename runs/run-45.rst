@@ -1,0 +1,144 @@
+.. ==========================================================================
+.. run-45.rst  The first ECO round judged before its reroute
+.. ==========================================================================
+
+==============================================================
+Run 45: the first ECO round judged before its reroute
+==============================================================
+
+Run 41's first ECO round (commit 9f2cc9d) read -0.286 ns of setup at the
+slow corner after its legalization and sign-off read -1.406 ns after the
+full reroute (the record *Runs 41 and 44*, section 3). That estimate keeps
+the extracted parasitics of every net whose cells the legalizer moved, and
+a reroute takes about three hours, so a round could not be judged before
+it. This record finds an estimate that can, reads with it what the
+legalization costs, changes the legalization and the hold repair
+(commits ``ed83188``, ``7c7e17e`` and ``10fdf0a``), and starts run 45, the first round of that commit on the
+routed database of a clean build.
+
+1 An estimate that sees the reroute
+===================================
+
+A full reroute starts from a fresh global routing of every net. The same
+global routing on a repaired database, with the wire values fitted to
+sign-off (``flow/set_rc.tcl``) and the capacitance of the typical and fast
+corners scaled as sign-off scales the extraction there, was read on the
+repaired databases of runs 40, 41 and 42, whose sign-off figures after
+their reroutes are known (4 threads each, about 2.5 minutes):
+
+====== ================ ================ ========================== ==========================
+Run    Setup, estimate  Setup, sign-off  Hold slow/typ/fast, est.   Hold slow/typ/fast, sign-off
+====== ================ ================ ========================== ==========================
+40     -0.929 ns        -0.868 ns        -0.033 / +0.002 / -0.016   met / met / -0.006
+41     -1.312 ns        -1.406 ns        -0.298 / -0.212 / -0.177   -0.219 / -0.156 / -0.132
+42     -0.635 ns        -1.045 ns        not read                   -0.018 fast
+====== ================ ================ ========================== ==========================
+
+Setup lands within 0.1 ns on runs 40 and 41. On run 42 the estimate is
+0.41 ns optimistic; that run's two worst endpoints were flops that its
+legalization had moved 276 and 284 um (its third endpoint missed by
+0.320 ns at sign-off). Hold errs on the safe side by 0.01 to 0.08 ns.
+The estimate counts more failing endpoints than sign-off (152, 266 and 135
+against 65, 179 and 36). The first round now reads this estimate on its
+own database (``ECO routed`` in its log) before the reroute.
+
+2 Legalization trials
+=====================
+
+Every trial ran the first round on run 41's routed database (byte for
+byte run 36's) with its extraction, up to the estimate of section 1, at 8
+threads (trials with a suffix b at 7 threads; the two counts give results
+up to 0.1 ns apart and more on the worse trials). All figures are
+estimates at the slow corner. The round's repair itself is the same in
+every trial (-0.286 ns on the extracted view before legalization, TNS
+-1.9 ns, 1,921 cells to legalize).
+
+===== ========================================== ============== ========= ======= =================
+Trial Legalization                               Setup, routed  TNS (ns)  Slew    Moved, over 50 um
+===== ========================================== ============== ========= ======= =================
+R1    9f2cc9d's (50 um, neighbours, every cell)  -1.809         -73.2     32      422 (to 243 um)
+R2    R1, failed tries undone before the next    -0.785         -37.2     15      338 (to 131 um)
+R3    R2, last cells placed alone (no neighbour) -1.161/-2.280  -71.6     175     112 (to 313 um)
+R4    R3 with their neighbours freed             -1.622/-1.953  -85.6     23      285 (to 226 um)
+R5    R4, data buffers without room taken out    -1.506/-2.677  -24.1     104     101 (to 288 um)
+R6    R5, neighbours without room pinned back    stopped (9)    -         -       -
+R7    R6 with a 20 um legalization for overlaps  -0.801/-0.909  -27.1     23      215 (to 91 um)
+R8    R7, clock leaf moves kept                  -1.356         -47.1     34      231 (to 286 um)
+R8b   R8 with no neighbour freed                 -0.749         -18.6     9       51
+R9    R8b                                        -0.622         -17.5     15      52
+R9b   R8b, tries within 20 um                    -0.496         -17.9     23      54
+R11   R9b, old sizes locked back in place        -0.465         -9.7      33      31
+R12   R11 without the hold repair on extraction  -0.478         -10.8     17      31
+===== ========================================== ============== ========= ======= =================
+
+"Moved" counts the cells that kept their size and moved more than 50 um;
+in R8b and later it holds the clock leaf buffers that the round moves on
+purpose (100 to 416 um by design, section *far clock leaf buffers* of
+``flow/eco_repair.tcl``) and the hold and clock path cells placed alone.
+R6 stopped on 9 overlaps that its passes left. R10 repeated R11 before
+its fix and was stopped. R12 ran at 3 threads.
+
+What the worst paths show. A debugging hook printed the move of every
+cell on the ten worst paths after legalization. In R4 the worst path
+(-1.622 ns, into ``u_window_ctrl/read_pointer[2]``) holds four cells of
+the window control that kept their size and moved 103 to 137 um, and one
+that was resized and moved 73 um; the next path has one moved 190 um: the window control band has no free site
+left, and a freed neighbour pushed aside there goes far. In R5 the cells
+still without room after the 50 um tries were flops and clock buffers
+freed as neighbours (``u_rowbuf_left0/rd_data``, ``g_fifo`` shadow words,
+``clkbuf_leaf_*``), placed alone up to 288 um away. From R8b on no
+neighbour moves, and the cells placed alone are hold buffers (about 110
+of the 228 in R11's third pass), capture skew buffers (72, 63 of them in
+the window control) and clock split, gate and skew buffers.
+
+The global routing repair. R1, R2, R7 (its second round) and R8b then
+repaired setup on the global-route estimate and legalized again: the
+repair reached -0.232, -0.090, -0.300 and -0.064 ns before its
+legalization and the estimate read -2.990, -2.432, -1.558 and -1.600 ns
+after it. In R8b the worst path
+after it holds cells the repair had resized and the legalization moved
+30 to 63 um, and a new hold buffer with 0.111 pF on a setup path. So the
+round repairs only hold there. Hold needs it: the fresh routing of the
+clock nets moves their arrivals, and R11 read hold at -0.277 ns (slow)
+and -0.174 ns (fast) on the estimate where the extracted view read
++0.153 and +0.080 ns; the worst hold paths run from the window control's
+FIFO words into the right row buffer's read data and from the depth
+control's meta 1 registers into the lanes. In R9 a hold repair there
+(margin 0.02 ns, legalized without neighbours) took hold to +0.109 ns
+slow and +0.020 ns fast and setup from -0.622 to -0.892 ns (TNS -18.9
+ns); nine of its cells found no room within 100 um and were placed
+within 150 um. R12 left out the hold repair on the extracted view, whose
+clock arrivals the reroute changes, and its 110 or so hold buffers placed
+alone: the estimate read -0.478 ns and TNS -10.8 ns, hold -0.263 ns
+(slow) and -0.186 ns (fast), and the hold repair on it put in 381 hold
+buffers (126 of them placed alone within 100 um, 5 within 150 um) and
+took hold to +0.115, +0.057 and +0.020 ns (slow, typical, fast) with
+setup and TNS unchanged.
+
+Taken (``ed83188``): tries within 20 um with every unchanged cell locked;
+a resized cell without room gets its old size and is locked at its old
+place; a new data buffer or diode without room is taken out; hold and
+clock path cells, and cells the round moved on purpose, are placed alone
+within 100, 150 and 300 um with every other cell locked where the last
+try put it; failed tries are undone before the next; overlaps left are
+legalized within 20 um. The trim round keeps freeing neighbours within
+20 um. Then the fresh global routing, its estimate, and the hold repair
+on it; ``10fdf0a`` leaves out the hold repair on the extracted view when
+that pass follows (trial R12). ``7c7e17e``: the logger names at most 1,000 cells without room a
+session; after that they are found on the layout (off their rows or
+overlapping; on a legal database none is found, and a cell moved off its
+site and one moved onto another were found with the cells they
+overlapped).
+
+Noticed. OpenROAD reads its script while it runs: a trial whose script
+was edited during the run executed the new text from its old offset and
+stopped (trial R12 at first). Every trial above was read before its
+script changed, and later trials ran a copy of the flow folder.
+
+3 Run 45
+========
+
+Run 45 is ``make eco`` of commit ``10fdf0a`` at 12 threads in a clone
+that holds run 41's build folder: every stage before the ECO round is
+unchanged, so its routed database is run 41's (byte for byte run 36's),
+and make redid the first round and its full reroute.

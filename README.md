@@ -76,7 +76,26 @@ of `9f2cc9d` and the finishing steps and sign-off at `6fd966f`). The trim round'
 kept wires does not converge on run 42's or run 41's rerouted database
 (the changes crowd one congested band), and a full reroute takes about
 three hours, so no trim round has yet reached a final database
-(`runs/run-44.rst`, `runs/run-43.rst`).
+(`runs/run-44.rst`, `runs/run-43.rst`), and the finishing steps now start
+from the first round's database by default.
+
+Since then the first ECO round is judged before its reroute (`ed83188`,
+`7c7e17e`, `10fdf0a`; the record *Run 45: the first ECO round judged
+before its reroute*). Its legalization keeps every cell that it did not
+change in place: a resized cell without room within 20 um gets its old
+size back at its old place, a new data buffer or diode without room is
+taken out, and hold and clock path cells without room are placed alone.
+Ahead of the full reroute it then routes every net globally and reads the
+slack that the reroute will see (on the repaired databases of runs 40,
+41 and 42 this estimate read setup within 0.1 ns of their sign-off on the
+first two and 0.41 ns optimistic on the third), and repairs hold there
+rather than on the extraction, whose clock arrivals the reroute changes.
+On run 41's routed database the old legalization read -1.809 ns on that
+estimate; the new one read -0.478 ns (TNS -10.8 ns) with hold +0.020 ns
+at the fast corner (trial R12, at 3 threads). Run 45, `make eco` of
+`10fdf0a` at 12 threads on run 41's routed database, read -0.556 ns (TNS
+-17.5 ns), hold +0.020 ns fast and 29 slew or capacitance violators on
+that estimate before its reroute; its reroute is in progress.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -172,7 +191,14 @@ targets there):
   `runs/run-44.rst`), and window slot gate enables whose
   gate clocks arrive 1.1 to 1.5 ns before their registers while those
   registers launch failing paths themselves. Earlier causes are in
-  `runs/run-21.rst`, `runs/run-24.rst` and `runs/run-39.rst`;
+  `runs/run-21.rst`, `runs/run-24.rst` and `runs/run-39.rst`. The window
+  control band has no free site: in trials of the first round, cells
+  there that kept their size were pushed 103 to 190 um by the changes
+  around them, and a setup repair on the global-route estimate read
+  -0.06 to -0.30 ns before its legalization and -1.6 to -3.0 ns after it.
+  Since `ed83188` no unchanged cell moves, and what does not fit is
+  undone (run 45 record, section 2); room in that band means a placement
+  change and a rebuild;
 - hold by 0.018 ns at the fast corner in run 42 (2 endpoints, from the
   input port `s_right_tdata[2]`; run 40: 0.006 ns, 1 endpoint; run 41:
   0.132 ns fast and 0.219 ns slow, 177 endpoints fast, worst a scan path
@@ -202,7 +228,8 @@ targets there):
   database rerouted cleanly; the markers crowd one congested band. On run
   41's rerouted database its repair read -0.728 ns (from -1.406 ns), and
   its reroute of 5,479 nets was stopped in its first iteration. A full
-  reroute takes about three hours at 8 threads (`runs/run-44.rst`);
+  reroute takes about three hours at 8 threads (`runs/run-44.rst`). The
+  finishing steps no longer start from it by default;
 - the clean rebuild: run 32, `make signoff` of commit `c267f05` in a
   fresh clone with an empty build folder at 8 threads, ran to its end
   (resumed by make in a second session; about seven hours of machine
@@ -279,14 +306,17 @@ between routing and the finishing steps (`make eco-repair`: clock fanout
 split, antenna diodes, slew, hold and setup repair on the routed database
 with sign-off's extraction at the slow, typical and fast corners; then
 `make eco`: every signal wire removed and the design routed again from a
-fresh global routing, with up to four antenna rounds), then a trim round
-on the rerouted database (`make trim-repair`: the same repairs on its
+fresh global routing, with up to four antenna rounds; ahead of it, the
+first round legalizes its changes only where they fit, routes every net
+globally, reads its slack on that estimate and repairs hold there). With
+`FINAL_FROM=trim` a trim round
+follows on the rerouted database (`make trim-repair`: the same repairs on its
 own extraction, with buffers after slow clock gate outputs and later
 clocks for registers that end failing paths, and only the changes that
 fit among the locked cells; `make trim`: only the nets that it touched
 are routed again, or the whole design with `TRIM_REROUTE=full`).
-`FINAL_FROM=eco` starts the finishing steps from the first round's
-database, without the trim round. `make signoff`
+By default (`FINAL_FROM=eco`) the finishing steps start from the first
+round's database, without the trim round. `make signoff`
 runs sign-off's export and extraction alone (`--only parasitics`, in
 `build/signoff/extract`), writes the hand-off views from them with
 `make views` and checks their ports, then runs the whole `signoff run`,
