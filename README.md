@@ -39,8 +39,8 @@ folder (`runs/release-1.0.rst`).
 The figures below come from run 32 (commit `c267f05`) unless a row names
 another run. The function figures come from commit `2d7262e`, the mutant
 figures from commit `5ec8531`. `.ci/run` passed 10 of 10 steps in a clean
-clone with an empty HOME at commit `6fd966f` in 20 minutes (and at
-`c267f05`, the flow of release 1.0.1).
+clone with an empty HOME at commit `10fdf0a` in 23 minutes on three
+cores (and at `6fd966f` and at `c267f05`, the flow of release 1.0.1).
 
 The flow on this branch has changed since `c267f05`: one clock tree per
 band (`983a9f0`), two global-route repair rounds (`3b879bc`), delay
