@@ -113,7 +113,11 @@ alone: the estimate read -0.478 ns and TNS -10.8 ns, hold -0.263 ns
 (slow) and -0.186 ns (fast), and the hold repair on it put in 381 hold
 buffers (126 of them placed alone within 100 um, 5 within 150 um) and
 took hold to +0.115, +0.057 and +0.020 ns (slow, typical, fast) with
-setup and TNS unchanged.
+setup and TNS unchanged. R13 (R12 at 3 threads with a slew and
+capacitance repair ahead of the hold repair on the estimate) read -0.514
+ns and 17 slew or capacitance violators before that repair and -0.864
+ns and 34 after it and its legalization (49 new buffers, 19 of them
+taken out, 19 resized cells set back): not taken.
 
 Taken (``ed83188``): tries within 20 um with every unchanged cell locked;
 a resized cell without room gets its old size and is locked at its old
@@ -142,3 +146,109 @@ Run 45 is ``make eco`` of commit ``10fdf0a`` at 12 threads in a clone
 that holds run 41's build folder: every stage before the ECO round is
 unchanged, so its routed database is run 41's (byte for byte run 36's),
 and make redid the first round and its full reroute.
+
+The first round (12 threads): the repair read -0.293 ns on the extracted
+view after legalization (hold +0.063 ns). Of 1,537 cells to legalize,
+148 resized cells got their old size back at their old place and 120 new
+data buffers and diodes were taken out; 113 hold and clock path cells
+were placed alone within 100 um, 8 within 150 um and 1 within 300 um.
+The overlaps that this left were legalized within 20 um, which left 7
+cells without room, so the last fallback legalized every cell: 714 cells
+that kept their size moved, 85 of them over 20 um and 30 over 50 um
+(these 30 include the clock leaf buffers that the round moves on
+purpose). On the fresh global routing the estimate read -0.556 ns of
+setup (TNS -17.5 ns) and hold -0.272 ns slow, -0.186 ns fast; the hold
+repair there put in 389 buffers (126 placed alone within 100 um, 5 within
+150 um) and read hold +0.116, +0.058 and +0.020 ns (slow, typical, fast)
+with setup unchanged and 29 slew or capacitance violators. 3,730 nets
+changed; every wire then goes for the full reroute.
+
+The worst path on that estimate runs from ``g_lane[1].u_lane/target[14]``
+through the lane and the window control to the enable of the window slot
+0 clock gate (``u_window.g_slot[0].u_slot_gate``), whose clock arrives at
+1.892 ns against 3.829 ns at the launching flop; on the way a
+``sg13g2_a21oi_2`` in the lane drives 0.150 pF at 0.98 ns of slew.
+
+Clock arrivals on the same estimate (``flow/clock_report.tcl`` with the
+fresh global routing instead of an extraction, slow corner): register
+skew 1.255 ns, earliest the depth control's meta 1 registers at 2.917 ns,
+latest window control registers at 4.172 ns (whose clocks the capture
+skew step delays on purpose). The same reading of the first round of
+commit 6fd966f on the same routed database (whose legalization is run
+41's; run 41's own repaired database was overwritten) gave 1.128 ns, and
+sign-off's extraction of run 41's final database gave 1.144 ns.
+
+The full reroute (12 threads) took 1 h 34 min from its global routing to
+the written database, with three antenna rounds, and ended with no router
+marker. On the round's own extraction after it, scaled as sign-off
+scales it: setup -0.413 ns at the slow corner (TNS -8.14 ns), on paths
+from ``g_lane[1].u_lane/target[11]`` to the window slot 0 and 2 clock
+gate enables, to lane result shadow registers and to the window
+control's ``entry_head[0]``; hold +0.005 ns slow, -0.017 ns typical and
+-0.047 ns fast (TNS -0.56 ns), worst from the input ports
+``s_right_tdata[22]``, ``[2]`` and ``[8]`` into the right row writer's
+capture registers, then a window control FIFO word into a lane's
+interpolation column register and a depth control meta 1 register into
+the row pair control; 14 slew or capacitance violators. The global-route
+estimate before the reroute had read -0.556 ns of setup and +0.020 ns of
+hold at the fast corner: setup 0.14 ns pessimistic, hold 0.07 ns
+optimistic on this run.
+
+Sign-off. ``make signoff NUM_CORES=12`` in the same clone (``FINAL_FROM``
+at its default, eco) ran the finishing steps, sign-off's extraction, the
+views and the whole ``signoff run``. At the time of this record every
+group but DRC and LVS had reported:
+
+============= ==============================================================
+Group         Run 45
+============= ==============================================================
+slack         OPEN: setup -0.413 ns at the slow corner, 68 of 14,621
+              endpoints, TNS -8.142 ns; hold -0.049 ns fast (31 endpoints,
+              -0.583 ns in all) and -0.015 ns typical (3 endpoints), met at
+              the slow corner, in both modes, worst from ``s_right_tdata``
+              into the right row writer's capture registers
+electrical    OPEN: 13 pins over the 1.0 ns slew limit at the slow corner
+              (worst ``u_matcher/wire18695/A``, 1.213 ns), one SRAM data
+              output over 64 fF (``u_disp0`` ``A_DOUT[59]``, 68.69 fF)
+clocks        FAIL: one clock pin over 150 ps at the typical corner
+              (``g_fifo[1].shadow_word[63]``, 163.3 ps)
+rebuilt       FAIL: the committed Liberty views are release 1.0.1's (the
+              LEF equals the committed one)
+others        PASS: lock, design, size, bench, structure, antenna,
+              placement, crossings, equiv, grid, coverage, macros,
+              parasitics, corners, mutants, gatesim, constrained,
+              exceptions, sdc, power, rtl, IR drop, routing
+============= ==============================================================
+
+The worst setup path (sign-off's report, slow corner, func):
+
+::
+
+  Startpoint: u_matcher/g_lane[1].u_lane/target[11]$_DFFE_PN0P_
+  Endpoint: u_matcher/u_window.g_slot[0].u_slot_gate.u_cell
+      3.6061 ^ .../target[11]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+   1  128.9911  0.8515  0.7314  6.3299 ^ g_lane[1].u_lane/_2507_/Y (sg13g2_a21oi_2)
+   ...
+      9.3449 ^ u_window.g_slot[0].u_slot_gate.u_cell/GATE (sg13g2_slgcp_1)
+      9.1546 ^ u_window.g_slot[0].u_slot_gate.u_cell/CLK (clock, next edge)
+     -0.2200   clock uncertainty
+      0.1054   clock reconvergence pessimism
+     -0.1085   library setup time
+     -0.4134   slack (VIOLATED)
+
+The gate's clock arrives 1.748 ns after the edge, the launching flop's
+3.606 ns; one ``sg13g2_a21oi_2`` in the lane drives 129 fF at 0.85 ns of
+slew. Sign-off's setup equals the round's own extraction after the
+reroute (-0.413 ns); its hold at the fast corner is 0.002 ns worse.
+Layout picture: ``route-45.png`` (final database, made as the other
+pictures).
+
+Own checks on run 45's final database (run by hand with the recipe of
+``make own-checks``, sign-off's SPEF, while the sign-off run went on):
+floorplan and scan targets pass; window flop to comparator 142.2 um
+(limit 250 um) passes; register skew 1.366 ns slow and 0.566 ns fast
+against 0.3 ns fails (earliest the depth control's meta 1 registers at
+2.603 ns, latest window control registers at 3.969 ns); the SRAM clock
+lead is 0.846 ns slow and 0.360 ns fast, inside both windows; scan shift
+and four-state simulation pass. The global-route reading of section 3
+had given 1.255 ns of skew at the slow corner.

@@ -95,12 +95,21 @@ estimate; the new one read -0.478 ns (TNS -10.8 ns) with hold +0.020 ns
 at the fast corner (trial R12, at 3 threads). Run 45, `make eco` of
 `10fdf0a` at 12 threads on run 41's routed database, read -0.556 ns (TNS
 -17.5 ns), hold +0.020 ns fast and 29 slew or capacitance violators on
-that estimate before its reroute; its reroute is in progress.
+that estimate before its reroute. After its full reroute (1 h 34 min, no
+router marker) its sign-off reads setup -0.413 ns (68 endpoints, TNS
+-8.14 ns), the best so far, hold -0.049 ns at the fast corner (31
+endpoints, from the `s_right_tdata` input ports into the right row
+writer's capture registers) and -0.015 ns typical, 13 slew and 1 SRAM
+output load misses and one clock pin at 163.3 ps; rows marked run 45
+below. Its DRC and LVS had not reported when these figures were written,
+and of its own checks the window distance (142.2 um), floorplan, scan
+shift and four-state checks pass and the register skew (1.366 ns slow,
+0.566 ns fast) misses.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, OCV 5% | 7.407 ns | WNS -0.868 ns, 65 endpoints, TNS -12.5 ns (run 42: -1.045 ns, 36, -4.48 ns; run 41: -1.406 ns, 179, -69.2 ns; run 32: -0.912 ns, 256, -83.6 ns) | runs 40, 42 and 41 |
-| Hold, all corners, both modes | 0 ns | -0.006 ns fast (1 endpoint), met typical and slow (run 42: -0.018 ns fast, 2 endpoints from an input port; run 41: -0.219 ns slow, -0.132 ns fast, 177 endpoints fast; run 32: -0.192 ns fast, 36 endpoints) | runs 40, 42 and 41 |
+| Core clock, slow corner, OCV 5% | 7.407 ns | WNS -0.413 ns, 68 endpoints, TNS -8.14 ns (run 40: -0.868 ns, 65, -12.5 ns; run 42: -1.045 ns, 36, -4.48 ns; run 41: -1.406 ns, 179, -69.2 ns; run 32: -0.912 ns, 256, -83.6 ns) | runs 45, 40, 42 and 41 |
+| Hold, all corners, both modes | 0 ns | -0.049 ns fast (31 endpoints), -0.015 ns typical (3), met slow (run 45); -0.006 ns fast (1 endpoint), met typical and slow (run 40; run 42: -0.018 ns fast, 2 endpoints from an input port; run 41: -0.219 ns slow, -0.132 ns fast, 177 endpoints fast; run 32: -0.192 ns fast, 36 endpoints) | runs 45, 40, 42 and 41 |
 | Placement slack | -0.37 ns | -0.68 ns on the estimate fitted to sign-off (runs 19 and 21; -0.50 ns in run 18; -0.12 ns in run place-14e on the platform's estimate, which was 1.5 ns optimistic) | runs 21, 19, 18, place-14e |
 | Global-route estimate against sign-off, 100 worst endpoints | within 0.3 ns | mean +0.055 ns, 91 of 100 within 0.3 ns, worst -0.412 ns (on the calibration layout itself) | `make estimate-check`, run cal-17 |
 | Row pair rate, sustained workload | 600 cycles | 546 cycles (WINDOW_DEPTH 12) | bench `workload` |
@@ -110,22 +119,22 @@ that estimate before its reroute; its reroute is in progress.
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (one more proved equivalent) | `signoff --only bench,mutants`, commit `5ec8531` |
 | Line and branch coverage | 90% | 100% lines, 99.7% branches | `signoff --only coverage`, commit `2d7262e` |
 | Synthesized cells | about 31,000 planned, 62,000 ceiling | 59,292 with SRAMs and abc buffers; signoff's size check passes | `tests/check_cells.sh`, run 32 |
-| Window flop to comparator | 250 um | 144.5 um routed (run 42: 284.8 um, missed, at a flop that the ECO's legalization moved 245 um; run 41: 191.9 um; run 32: 133.0 um) | `flow/window_distance.tcl`, run 40, 42 and 41 layouts |
+| Window flop to comparator | 250 um | 142.2 um routed (run 45); 144.5 um (run 40; run 42: 284.8 um, missed, at a flop that the ECO's legalization moved 245 um; run 41: 191.9 um; run 32: 133.0 um) | `flow/window_distance.tcl`, run 45, 40, 42 and 41 layouts |
 | Scan shift through eight chains | every chain | 8 of 8 chains, 6,999 flops, on the final netlist | `tests/scan_shift.sh`, run 32 layout |
 | Four-state simulation | no unknown control output after reset | passes on the final netlist | `tests/four_state.sh`, run 32 layout |
 | Floorplan and scan targets | plan | all pass on the final database | `flow/check_floorplan.tcl`, run 32 layout |
 | Global routing overflow | 0 | 0 | runs place-14e, eco-16 |
 | Router markers | 0 | 0 after the ECO's full reroute and two antenna reroutes; sign-off's router check passes | run 32 |
 | Antenna | clean | none | run 32 |
-| Slew, load, fanout | Liberty and SDC limits | 40 pins over 1.0 ns slow (4 typical), 1 SRAM output over 64 fF (73.4 fF); fanout met (run 42: 23 and 2, to 76.8 fF; run 41: 16 and none; run 32: 41 and 2) | runs 40, 42 and 41 |
-| Clock slew | 150 ps | 3 of 6,999 clock pins over, to 167.4 ps (typical) (run 42 and run 41: none over; run 32: 13, to 502.6 ps) | runs 40, 42 and 41 |
-| Static IR drop | 3% | 0.16% (1.96 mV) (run 42: 0.18%; run 41: 0.20%; run 32: 0.17%) | runs 40, 42 and 41 |
+| Slew, load, fanout | Liberty and SDC limits | 13 pins over 1.0 ns slow (to 1.213 ns), 1 SRAM output over 64 fF (68.7 fF); fanout met (run 40: 40 and 1, to 73.4 fF; run 42: 23 and 2, to 76.8 fF; run 41: 16 and none; run 32: 41 and 2) | runs 45, 40, 42 and 41 |
+| Clock slew | 150 ps | 1 of 6,999 clock pins over, 163.3 ps (typical) (run 40: 3, to 167.4 ps; run 42 and run 41: none over; run 32: 13, to 502.6 ps) | runs 45, 40, 42 and 41 |
+| Static IR drop | 3% | 0.17% (2.09 mV) (run 40: 0.16%; run 42: 0.18%; run 41: 0.20%; run 32: 0.17%) | runs 45, 40, 42 and 41 |
 | LVS | clean | passes (SRAMs as the kit's black boxes) | runs 32, 40, 42 and 41 |
 | DRC | clean | passes (density not checked; SRAMs as black boxes) | runs 32, 40, 42 and 41 |
 | Power, sustained workload | | 104.4 mW (run 42: 104.8 mW; run 41: 105.8 mW; run 32: 109.6 mW) | runs 40, 42 and 41 |
-| Crossings, equivalence | pass | pass | runs 32, 40, 42 and 41 |
-| Clock skew, registers | 0.3 ns (own target) | 0.349 ns slow, 0.198 ns fast (run 42: 0.385 and 0.201 ns; run 41: 1.144 and 0.482 ns; run 32: 0.835 and 0.509 ns; six attempts) | `flow/clock_report.tcl`, run 40, 42 and 41 layouts and SPEF |
-| SRAM clock lead | 0.8 ns planned | 0.847 ns slow, 0.351 ns fast, inside both windows (run 42: 0.893 and 0.369 ns, inside; run 41: 0.849 and 0.362 ns, inside; run 32: 0.236 ns fast, outside 0.25 to 0.60 ns) | `flow/clock_report.tcl`, runs 40, 42 and 41 |
+| Crossings, equivalence | pass | pass | runs 32, 40, 42, 41 and 45 |
+| Clock skew, registers | 0.3 ns (own target) | 1.366 ns slow, 0.566 ns fast (run 45); 0.349 ns slow, 0.198 ns fast (run 40; run 42: 0.385 and 0.201 ns; run 41: 1.144 and 0.482 ns; run 32: 0.835 and 0.509 ns; six attempts) | `flow/clock_report.tcl`, run 45, 40, 42 and 41 layouts and SPEF |
+| SRAM clock lead | 0.8 ns planned | 0.846 ns slow, 0.360 ns fast, inside both windows (run 45); 0.847 ns slow, 0.351 ns fast (run 40; run 42: 0.893 and 0.369 ns, inside; run 41: 0.849 and 0.362 ns, inside; run 32: 0.236 ns fast, outside 0.25 to 0.60 ns) | `flow/clock_report.tcl`, runs 45, 40, 42 and 41 |
 
 ## Status
 
@@ -174,7 +183,10 @@ Closed since then, without a whole sign-off run on them yet:
 Open (each is a row of `signoff/pending`, or of the project's own
 targets there):
 
-- setup at the slow corner misses by 0.868 ns in run 40 (65 endpoints,
+- setup at the slow corner misses by 0.413 ns in run 45 (68 endpoints,
+  TNS -8.14 ns; worst from lane 1's target register to the window slot 0
+  clock gate's enable, whose clock arrives 1.86 ns before the launching
+  flop's), by 0.868 ns in run 40 (65 endpoints,
   TNS -12.5 ns), by 1.045 ns in run 42 (36 endpoints, TNS -4.48 ns) and
   by 1.406 ns in run 41 (179 endpoints, TNS -69.2 ns; 0.912 ns and 256
   endpoints in run 32), on paths from the lane target
@@ -199,6 +211,12 @@ targets there):
   Since `ed83188` no unchanged cell moves, and what does not fit is
   undone (run 45 record, section 2); room in that band means a placement
   change and a rebuild;
+- hold by 0.049 ns at the fast corner and 0.015 ns at the typical one in
+  run 45 (31 and 3 endpoints, from the `s_right_tdata` input ports into
+  the right row writer's capture registers; its round repaired hold on
+  the global-route estimate, which read +0.020 ns there); 13 slew and 1
+  SRAM output load misses and one clock pin at 163.3 ps (typical) in run
+  45;
 - hold by 0.018 ns at the fast corner in run 42 (2 endpoints, from the
   input port `s_right_tdata[2]`; run 40: 0.006 ns, 1 endpoint; run 41:
   0.132 ns fast and 0.219 ns slow, 177 endpoints fast, worst a scan path
@@ -208,15 +226,18 @@ targets there):
   the nets to the far-moved flops; run 40's clock slew misses sat behind
   the depth meta 0 clock gate, whose output drove 665 um at 1.05 ns, and
   run 42 has none;
-- the register clock skew is 0.385 ns slow (0.201 ns fast, met) in run
-  42, 0.349 ns in run 40 and 1.144 ns (0.482 ns fast) in run 41, whose
-  depth meta 1 registers arrive first (unread), against the project's own 0.3 ns target
+- the register clock skew is 1.366 ns slow (0.566 ns fast) in run 45,
+  0.385 ns slow (0.201 ns fast, met) in run
+  42, 0.349 ns in run 40 and 1.144 ns (0.482 ns fast) in run 41; in runs
+  41 and 45 the depth control's meta 1 registers arrive first (2.6 ns)
+  and in run 45 the window control registers whose clocks the capture
+  skew step delays last (3.97 ns), against the project's own 0.3 ns target
   (0.835 and 0.509 ns in run 32). Each band has a clock tree of its own
   since commit `983a9f0`, and the ECO round puts buffer chains ahead of
   the early gated branches (`9d3a582`). The SRAM clock lead is inside its
-  windows at both corners in runs 40 and 42;
-- the window flop to comparator distance is met in run 41, the last
-  whole run (191.9 um against 250 um; 144.5 um in run 40), and was
+  windows at both corners in runs 40, 42 and 45;
+- the window flop to comparator distance is met in run 45 (142.2 um) and
+  in run 41 (191.9 um against 250 um; 144.5 um in run 40), and was
   missed in run 42 (284.8 um, at a flop that its ECO legalization moved
   245 um), so its pending row is dropped, while any ECO legalization
   that moves flops far can miss it again;
