@@ -933,11 +933,16 @@ if {$global_pass} {
   # far from their nets. Hold needs it: the fresh routing of the clock
   # nets moves their arrivals, and this estimate read hold at -0.277 ns
   # slow and -0.174 ns fast in trial R11, where the extracted view read
-  # +0.153 and +0.080 ns.
+  # +0.153 and +0.080 ns. Run 45 repaired to a margin of 0.02 ns, which
+  # the estimate met (+0.020 ns fast), and sign-off read -0.049 ns fast
+  # after the reroute, on the right stream input ports: the estimate was
+  # 0.07 ns optimistic there (on runs 40 and 41 it had erred the other
+  # way by up to 0.08 ns). The margin is now 0.08 ns, the extracted
+  # view's; not yet run.
   set cell_routed [cell_snapshot]
   global_route -start_incremental
   stamp "hold on the global routes"
-  repair_timing -hold -hold_margin 0.02 -setup_margin 0.0 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 0.08 -setup_margin 0.0 -repair_tns 100 -verbose
   legalize_changes $cell_routed routed_hold 0
   global_route -end_incremental
   estimate_parasitics -global_routing
