@@ -104,7 +104,10 @@ output load misses and one clock pin at 163.3 ps; rows marked run 45
 below. Its DRC and LVS had not reported when these figures were written,
 and of its own checks the window distance (142.2 um), floorplan, scan
 shift and four-state checks pass and the register skew (1.366 ns slow,
-0.566 ns fast) misses.
+0.566 ns fast) misses. Since run 45, `375f9d0` repairs hold on the
+global-route estimate to 0.08 ns instead of 0.02 ns, since that estimate
+was 0.07 ns optimistic on run 45's worst hold paths; no run has used it
+yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
