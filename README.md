@@ -327,12 +327,12 @@ simulation and every fault script under `tests/faults` but the views'
 `make final` builds the flow from synthesis to GDS, each stage saved and
 rerun only when the content of its inputs changes, with one ECO round
 between routing and the finishing steps (`make eco-repair`: clock fanout
-split, antenna diodes, slew, hold and setup repair on the routed database
-with sign-off's extraction at the slow, typical and fast corners; then
+split, antenna diodes, slew and setup repair on the routed database
+with sign-off's extraction at the slow, typical and fast corners, the
+changes legalized only where they fit, then every net routed globally,
+the slack read on that estimate and hold repaired there; then
 `make eco`: every signal wire removed and the design routed again from a
-fresh global routing, with up to four antenna rounds; ahead of it, the
-first round legalizes its changes only where they fit, routes every net
-globally, reads its slack on that estimate and repairs hold there). With
+fresh global routing, with up to four antenna rounds). With
 `FINAL_FROM=trim` a trim round
 follows on the rerouted database (`make trim-repair`: the same repairs on its
 own extraction, with buffers after slow clock gate outputs and later
