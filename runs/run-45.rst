@@ -252,3 +252,16 @@ against 0.3 ns fails (earliest the depth control's meta 1 registers at
 lead is 0.846 ns slow and 0.360 ns fast, inside both windows; scan shift
 and four-state simulation pass. The global-route reading of section 3
 had given 1.255 ns of skew at the slow corner.
+
+4 A hold-only trim trial on run 45
+==================================
+
+Trial T45 ran the trim round on run 45's rerouted database with every
+step but the hold repair left out (a copy of the flow folder; margin
+0.03 ns on the round's own extraction scaled as sign-off scales it, 8
+threads): 106 hold buffers went in, and hold read +0.133, +0.074 and
++0.030 ns (slow, typical, fast) after legalization with setup unchanged
+(-0.413 ns). The trim round frees neighbours within 20 um, so 3,138
+cells were freed and 1,296 nets were listed for the reroute among the
+kept wires; it had 9,872, 3,940 and 3,234 markers after its first three
+iterations at the time of this record.
