@@ -30,7 +30,7 @@ SIGNOFF FAIL on the open slack, clocks and electrical items, and its
 design is **not signed off**: run 32 ends SIGNOFF FAIL, with setup, hold,
 slew, SRAM output load and clock slew open and the project's own
 register skew and SRAM clock lead missed (`signoff/pending` now holds
-the smaller misses of run 40, below); its antenna,
+the misses of run 45, the best so far, below); its antenna,
 DRC, LVS, IR drop, equivalence, crossings and gate-level simulation
 pass. Release 1.0 (commit `70257fc`, tag `v1.0`) was the layout of run
 signoff-16, built by the flow of `e83dcd5`, not from an empty build
