@@ -197,7 +197,7 @@ optimistic on this run.
 Sign-off. ``make signoff NUM_CORES=12`` in the same clone (``FINAL_FROM``
 at its default, eco) ran the finishing steps, sign-off's extraction, the
 views and the whole ``signoff run``. At the time of this record every
-group but DRC and LVS had reported:
+group but DRC had reported:
 
 ============= ==============================================================
 Group         Run 45
@@ -217,7 +217,8 @@ rebuilt       FAIL: the committed Liberty views are release 1.0.1's (the
 others        PASS: lock, design, size, bench, structure, antenna,
               placement, crossings, equiv, grid, coverage, macros,
               parasitics, corners, mutants, gatesim, constrained,
-              exceptions, sdc, power, rtl, IR drop, routing
+              exceptions, sdc, power, rtl, IR drop (0.17%, 2.09 mV),
+              routing, LVS (SRAMs as the kit's black boxes)
 ============= ==============================================================
 
 The worst setup path (sign-off's report, slow corner, func):

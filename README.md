@@ -101,7 +101,7 @@ router marker) its sign-off reads setup -0.413 ns (68 endpoints, TNS
 endpoints, from the `s_right_tdata` input ports into the right row
 writer's capture registers) and -0.015 ns typical, 13 slew and 1 SRAM
 output load misses and one clock pin at 163.3 ps; rows marked run 45
-below. Its DRC and LVS had not reported when these figures were written,
+below. Its LVS passes; its DRC had not ended when these figures were written,
 and of its own checks the window distance (142.2 um), floorplan, scan
 shift and four-state checks pass and the register skew (1.366 ns slow,
 0.566 ns fast) misses. Since run 45, `375f9d0` repairs hold on the
@@ -132,7 +132,7 @@ yet.
 | Slew, load, fanout | Liberty and SDC limits | 13 pins over 1.0 ns slow (to 1.213 ns), 1 SRAM output over 64 fF (68.7 fF); fanout met (run 40: 40 and 1, to 73.4 fF; run 42: 23 and 2, to 76.8 fF; run 41: 16 and none; run 32: 41 and 2) | runs 45, 40, 42 and 41 |
 | Clock slew | 150 ps | 1 of 6,999 clock pins over, 163.3 ps (typical) (run 40: 3, to 167.4 ps; run 42 and run 41: none over; run 32: 13, to 502.6 ps) | runs 45, 40, 42 and 41 |
 | Static IR drop | 3% | 0.17% (2.09 mV) (run 40: 0.16%; run 42: 0.18%; run 41: 0.20%; run 32: 0.17%) | runs 45, 40, 42 and 41 |
-| LVS | clean | passes (SRAMs as the kit's black boxes) | runs 32, 40, 42 and 41 |
+| LVS | clean | passes (SRAMs as the kit's black boxes) | runs 32, 40, 42, 41 and 45 |
 | DRC | clean | passes (density not checked; SRAMs as black boxes) | runs 32, 40, 42 and 41 |
 | Power, sustained workload | | 104.4 mW (run 42: 104.8 mW; run 41: 105.8 mW; run 32: 109.6 mW) | runs 40, 42 and 41 |
 | Crossings, equivalence | pass | pass | runs 32, 40, 42, 41 and 45 |
