@@ -196,8 +196,8 @@ optimistic on this run.
 
 Sign-off. ``make signoff NUM_CORES=12`` in the same clone (``FINAL_FROM``
 at its default, eco) ran the finishing steps, sign-off's extraction, the
-views and the whole ``signoff run``. At the time of this record every
-group but DRC had reported:
+views and the whole ``signoff run``, which ends SIGNOFF FAIL with 26
+groups passing:
 
 ============= ==============================================================
 Group         Run 45
@@ -211,14 +211,18 @@ electrical    OPEN: 13 pins over the 1.0 ns slew limit at the slow corner
               (worst ``u_matcher/wire18695/A``, 1.213 ns), one SRAM data
               output over 64 fF (``u_disp0`` ``A_DOUT[59]``, 68.69 fF)
 clocks        FAIL: one clock pin over 150 ps at the typical corner
-              (``g_fifo[1].shadow_word[63]``, 163.3 ps)
+              (``g_fifo[1].shadow_word[63]``, 163.3 ps); it had no pending
+              row then and has one now
 rebuilt       FAIL: the committed Liberty views are release 1.0.1's (the
               LEF equals the committed one)
+record        FAIL: power 105.45 mW and setup against release 1.0.1's
+              recorded figures
 others        PASS: lock, design, size, bench, structure, antenna,
               placement, crossings, equiv, grid, coverage, macros,
               parasitics, corners, mutants, gatesim, constrained,
               exceptions, sdc, power, rtl, IR drop (0.17%, 2.09 mV),
-              routing, LVS (SRAMs as the kit's black boxes)
+              routing, LVS and DRC (4,136 s; SRAMs as the kit's black
+              boxes), goals
 ============= ==============================================================
 
 The worst setup path (sign-off's report, slow corner, func):
@@ -236,6 +240,8 @@ The worst setup path (sign-off's report, slow corner, func):
       0.1054   clock reconvergence pessimism
      -0.1085   library setup time
      -0.4134   slack (VIOLATED)
+
+Cell area 1.168 mm2, power 105.45 mW, as sign-off reads them.
 
 The gate's clock arrives 1.748 ns after the edge, the launching flop's
 3.606 ns; one ``sg13g2_a21oi_2`` in the lane drives 129 fF at 0.85 ns of

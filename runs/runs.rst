@@ -123,7 +123,7 @@ trial-R11 (40)    12    eco   -0.47(41) -9.74    -0.17(41) not run  not run not 
 trial-R12 (40)    12    eco   -0.48(41) -10.8    0.02 (41) not run  not run not read
 run-45    10fdf0a 12    eco   -0.56(41) -17.5    0.02 (41) not run  not run not read
 run-45    10fdf0a 12    eco   -0.41(29) -8.14    -0.05(29) 0        0       not read
-run-45    10fdf0a 12    final -0.413    -8.14    -0.049    0        (42)    not read
+run-45    10fdf0a 12    final -0.413    -8.14    -0.049    0        0 (7)   1.168 (24)
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -294,10 +294,9 @@ the round's hold repair on that estimate where it has one (R11 and R1
 have none).
 
 (42) Run 45's finishing steps and whole sign-off (the record *Run 45:
-the first ECO round judged before its reroute*, section 3): setup, hold,
-slew, SRAM load and clock slew open and the committed views differing;
-LVS and the other groups had passed when this row was written, and DRC
-was still running.
+the first ECO round judged before its reroute*, section 3): SIGNOFF
+FAIL, 26 groups pass with DRC and LVS; setup, hold, slew, SRAM load and
+clock slew open, the committed views and recorded figures differing.
 
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst

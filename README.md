@@ -101,7 +101,9 @@ router marker) its sign-off reads setup -0.413 ns (68 endpoints, TNS
 endpoints, from the `s_right_tdata` input ports into the right row
 writer's capture registers) and -0.015 ns typical, 13 slew and 1 SRAM
 output load misses and one clock pin at 163.3 ps; rows marked run 45
-below. Its LVS passes; its DRC had not ended when these figures were written,
+below. Its whole sign-off ends SIGNOFF FAIL with 26 groups passing, DRC
+and LVS among them (failed: clocks, rebuilt, record; open: slack,
+electrical),
 and of its own checks the window distance (142.2 um), floorplan, scan
 shift and four-state checks pass and the register skew (1.366 ns slow,
 0.566 ns fast) misses. Since run 45, `375f9d0` repairs hold on the
@@ -133,8 +135,8 @@ yet.
 | Clock slew | 150 ps | 1 of 6,999 clock pins over, 163.3 ps (typical) (run 40: 3, to 167.4 ps; run 42 and run 41: none over; run 32: 13, to 502.6 ps) | runs 45, 40, 42 and 41 |
 | Static IR drop | 3% | 0.17% (2.09 mV) (run 40: 0.16%; run 42: 0.18%; run 41: 0.20%; run 32: 0.17%) | runs 45, 40, 42 and 41 |
 | LVS | clean | passes (SRAMs as the kit's black boxes) | runs 32, 40, 42, 41 and 45 |
-| DRC | clean | passes (density not checked; SRAMs as black boxes) | runs 32, 40, 42 and 41 |
-| Power, sustained workload | | 104.4 mW (run 42: 104.8 mW; run 41: 105.8 mW; run 32: 109.6 mW) | runs 40, 42 and 41 |
+| DRC | clean | passes (density not checked; SRAMs as black boxes) | runs 32, 40, 42, 41 and 45 |
+| Power, sustained workload | | 105.5 mW (run 40: 104.4 mW; run 42: 104.8 mW; run 41: 105.8 mW; run 32: 109.6 mW) | runs 45, 40, 42 and 41 |
 | Crossings, equivalence | pass | pass | runs 32, 40, 42, 41 and 45 |
 | Clock skew, registers | 0.3 ns (own target) | 1.366 ns slow, 0.566 ns fast (run 45); 0.349 ns slow, 0.198 ns fast (run 40; run 42: 0.385 and 0.201 ns; run 41: 1.144 and 0.482 ns; run 32: 0.835 and 0.509 ns; six attempts) | `flow/clock_report.tcl`, run 45, 40, 42 and 41 layouts and SPEF |
 | SRAM clock lead | 0.8 ns planned | 0.846 ns slow, 0.360 ns fast, inside both windows (run 45); 0.847 ns slow, 0.351 ns fast (run 40; run 42: 0.893 and 0.369 ns, inside; run 41: 0.849 and 0.362 ns, inside; run 32: 0.236 ns fast, outside 0.25 to 0.60 ns) | `flow/clock_report.tcl`, runs 45, 40, 42 and 41 |
