@@ -271,7 +271,10 @@ threads): 106 hold buffers went in, and hold read +0.133, +0.074 and
 (-0.413 ns). The trim round frees neighbours within 20 um, so 3,138
 cells were freed and 1,296 nets were listed for the reroute among the
 kept wires; it had 9,872, 3,940, 3,234, 1,197, 721, 533, 397, 165 and
-161 markers after its first nine iterations at the time of this record,
-so this reroute among the kept wires converges where the earlier trim
-rounds' did not (runs 43 and 44: 8,193 after six and 14,258 after two),
-but it had not ended.
+161 markers after its first nine iterations, 20 after the thirteenth and
+1 after the thirtieth and last (1 h 50 min at 8 threads), so this
+reroute among the kept wires converges where the earlier trim rounds'
+did not (runs 43 and 44: 8,193 after six and 14,258 after two). Its
+first antenna round was rerouting (8 markers after its fifth iteration)
+when the session ended, so its extraction and slack were not read. The
+trial's changed flow copy is not committed.
