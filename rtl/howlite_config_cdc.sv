@@ -88,7 +88,13 @@ module howlite_config_cdc (
     send_buffer <= {apb_fb, apb_threshold, apb_disp_min, apb_disp_max};
   end
 
-  // Row count in Gray code
+  // Row count in Gray code. A core reset clears many of its bits at once,
+  // so a sample taken during the clear can hold a word that the count never
+  // had. The count therefore runs one pclk stage behind the core's alive
+  // state, which the same reset clears, and reads 0 while that state is low:
+  // a word sampled during the clear is masked before it reaches ROW_COUNT.
+  logic [15:0] row_count_late;
+
   howlite_sync #(
     .WIDTH (16)
   ) u_row_count_sync (
@@ -98,9 +104,17 @@ module howlite_config_cdc (
     .q     (row_count_seen)
   );
 
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      row_count_late <= 16'd0;
+    end else begin
+      row_count_late <= row_count_seen;
+    end
+  end
+
   always_comb begin
     for (int position = 0; position < 16; position++) begin
-      row_count[position] = ^(row_count_seen >> position);
+      row_count[position] = core_alive_seen && ^(row_count_late >> position);
     end
   end
 
