@@ -955,6 +955,9 @@ module howlite_tb;
     complete_run();
     repeat (8) @(posedge pclk);
     apb_expect(ADDR_ROW_COUNT, frame_first_row[frame_count] - frame_first_row[1], "ROW_COUNT");
+`ifdef HOWLITE_CROSSING_CHECK
+    check_row_count_crossing(frame_first_row[frame_count] - frame_first_row[1]);
+`endif
   endtask
 
   // ==========================================================================
@@ -1336,6 +1339,206 @@ module howlite_tb;
   endfunction
 
 `undef HOWLITE_WINDOW
+`endif
+
+  // ==========================================================================
+  // Row count crossing check
+  // ==========================================================================
+
+  // A core reset clears the Gray row count in one instant here, while in
+  // silicon the first pclk edge after rst_n falls can take some of its bits
+  // still set. Each trial loads a count into the core counter, resets the
+  // core and forces stage1 of the row count synchronizer, for that one edge,
+  // to the old Gray word with only its late bits kept, so those bits clear
+  // one edge after the others. Half the trials also hold the core alive flag
+  // in the status synchronizer over that edge, since it can lag alike.
+  // Back-to-back ROW_COUNT reads from either pclk phase sample every edge
+  // around the reset, and each must return the old count or 0. The forces
+  // reach inside the design, so only RTL builds that define
+  // HOWLITE_CROSSING_CHECK compile the check.
+`ifdef HOWLITE_CROSSING_CHECK
+`define HOWLITE_COUNTER     dut.u_point_out
+`define HOWLITE_COUNT_SYNC  dut.u_config_cdc.u_row_count_sync
+`define HOWLITE_STATUS_SYNC dut.u_config_cdc.u_status_sync
+
+  localparam int CROSSING_READS = 10;
+  localparam int LATE_PATTERNS  = 40;
+
+  int          crossing_samples;
+  int          crossing_alive_late;
+  int          crossing_reads;
+  int          crossing_wrong;
+  logic [15:0] crossing_word;
+
+  initial begin
+    crossing_samples    = 0;
+    crossing_alive_late = 0;
+    crossing_reads      = 0;
+    crossing_wrong      = 0;
+    crossing_word       = '0;
+  end
+
+  // each bit late alone, each bit early alone, then stripes
+  function automatic logic [15:0] late_pattern(input int index);
+    if (index < 16) begin
+      return 16'd1 << index;
+    end
+    if (index < 32) begin
+      return ~(16'd1 << (index - 16));
+    end
+    case (index - 32)
+      0:       return 16'h00FF;
+      1:       return 16'hFF00;
+      2:       return 16'h5555;
+      3:       return 16'hAAAA;
+      4:       return 16'h0F0F;
+      5:       return 16'hF0F0;
+      6:       return 16'h3333;
+      default: return 16'hCCCC;
+    endcase
+  endfunction
+
+  // The force starts just after the edge, so the second stage takes the
+  // mixed word one edge later, as it would from a flop that sampled it.
+  task automatic skew_first_edge(input logic [15:0] word, input bit alive_late);
+    @(posedge pclk);
+    #(0.1);
+    crossing_word = word;
+    force `HOWLITE_COUNT_SYNC.stage1 = crossing_word;
+    if (alive_late) begin
+      force `HOWLITE_STATUS_SYNC.stage1[1] = 1'b1;
+    end
+    @(negedge pclk);
+    release `HOWLITE_COUNT_SYNC.stage1;
+    if (alive_late) begin
+      release `HOWLITE_STATUS_SYNC.stage1[1];
+    end
+  endtask
+
+  task automatic crossing_trial(input logic [15:0] count, input logic [15:0] late_bits,
+                                input bit alive_late, input int phase, input real lead);
+    logic [15:0] gray;
+    logic [15:0] sampled;
+    logic [31:0] data;
+    bit          old_seen;
+    bit          zero_seen;
+
+    gray    = count ^ (count >> 1);
+    sampled = gray & late_bits;
+
+    // count loaded once the core is out of reset
+    wait (!core_in_reset);
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    `HOWLITE_COUNTER.row_count      = count;
+    `HOWLITE_COUNTER.row_count_gray = gray;
+    repeat (8) @(posedge pclk);
+    apb_read(ADDR_ROW_COUNT, data);
+    if (data !== {16'd0, count}) begin
+      fail($sformatf("ROW_COUNT reads %0d before a core reset, %0d loaded", data, count));
+      return;
+    end
+
+    old_seen  = 1'b0;
+    zero_seen = 1'b0;
+    @(posedge pclk);
+    fork
+      begin
+        // back-to-back reads
+        repeat (phase) @(negedge pclk);
+        for (int read = 0; read < CROSSING_READS; read++) begin
+          @(negedge pclk);
+          psel    = 1'b1;
+          penable = 1'b0;
+          pwrite  = 1'b0;
+          paddr   = ADDR_ROW_COUNT;
+          pwdata  = 32'h0;
+          pstrb   = 4'h0;
+          @(negedge pclk);
+          penable = 1'b1;
+          @(posedge pclk);
+          data = prdata;
+          crossing_reads++;
+          if (!pready) begin
+            fail("pready low in a ROW_COUNT read across a core reset");
+          end
+          if (data === {16'd0, count}) begin
+            old_seen = 1'b1;
+          end else if (data === 32'h0) begin
+            zero_seen = 1'b1;
+          end else begin
+            crossing_wrong++;
+            fail($sformatf("ROW_COUNT reads %0d across a core reset from %0d (Gray %04h sampled as %04h)",
+                           data, count, gray, sampled));
+          end
+        end
+        @(negedge pclk);
+        psel    = 1'b0;
+        penable = 1'b0;
+      end
+      begin
+        // rst_n falls lead ns before the fifth edge
+        repeat (4) @(posedge pclk);
+        #(PCLK_PERIOD - lead);
+        fork
+          pulse_core_reset(RESET_MIN_NS);
+          skew_first_edge(sampled, alive_late);
+        join
+      end
+    join
+
+    crossing_samples++;
+    if (alive_late) begin
+      crossing_alive_late++;
+    end
+    if (!old_seen || !zero_seen) begin
+      fail($sformatf("ROW_COUNT reads around a core reset from %0d never gave both %0d and 0",
+                     count, count));
+    end
+  endtask
+
+  // The count the traffic left, then loaded counts with many Gray bits set
+  // (170 is Gray 00FF, AAAA is Gray FFFF).
+  task automatic check_row_count_crossing(input logic [15:0] traffic_count);
+    logic [15:0] counts [4];
+    real         leads  [5];
+    logic [15:0] gray;
+    logic [15:0] sampled;
+    bit          tried  [logic [15:0]];
+    int          trial;
+
+    counts = '{traffic_count, 16'd170, 16'h6DB6, 16'hAAAA};
+    leads  = '{0.3, 4.9, 10.2, 15.1, 19.7};
+    trial  = 0;
+    foreach (counts[index]) begin
+      gray = counts[index] ^ (counts[index] >> 1);
+      tried.delete();
+      for (int pattern = 0; pattern < LATE_PATTERNS; pattern++) begin
+        sampled = gray & late_pattern(pattern);
+        if (sampled == 16'd0 || sampled == gray || tried.exists(sampled)) begin
+          continue;
+        end
+        tried[sampled] = 1'b1;
+        for (int alive_late = 0; alive_late < 2; alive_late++) begin
+          for (int phase = 0; phase < 2; phase++) begin
+            crossing_trial(counts[index], late_pattern(pattern), alive_late[0], phase,
+                           leads[trial % 5]);
+            trial++;
+          end
+        end
+      end
+    end
+
+    $display("row count crossing forced samples %0d, alive flag late in %0d, ROW_COUNT reads %0d, wrong reads %0d",
+             crossing_samples, crossing_alive_late, crossing_reads, crossing_wrong);
+    if (crossing_samples == 0) begin
+      fail("row count crossing check forced no sample");
+    end
+  endtask
+
+`undef HOWLITE_COUNTER
+`undef HOWLITE_COUNT_SYNC
+`undef HOWLITE_STATUS_SYNC
 `endif
 
   // ==========================================================================

@@ -27,7 +27,8 @@ step() {
   fi
 }
 
-# RTL bench with the window head check, over every run of design.json
+# RTL bench with the window head and row count crossing checks, over every
+# run of design.json
 window_check() {
   local work=build/ci/window_check
   local sram=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -52,8 +53,8 @@ endmodule
 VERILOG
 
   if ! timeout 900 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-         -Wno-UNOPTFLAT -DFUNCTIONAL -DHOWLITE_WINDOW_CHECK --x-initial unique --x-assign unique \
-         -j 4 -O1 --top-module howlite_tb -Mdir "$work/obj" -Irtl \
+         -Wno-UNOPTFLAT -DFUNCTIONAL -DHOWLITE_WINDOW_CHECK -DHOWLITE_CROSSING_CHECK \
+         --x-initial unique --x-assign unique -j 4 -O1 --top-module howlite_tb -Mdir "$work/obj" -Irtl \
          tb/howlite_tb.sv rtl/*.sv "$work/sg13g2_slgcp_1.v" \
          "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
          > "$work/build.log" 2>&1; then
@@ -75,8 +76,15 @@ VERILOG
       status=1
     else
       echo "$name: $(grep '^window captures' "$log")"
+      grep '^row count crossing' "$log" | sed "s/^/$name: /"
     fi
   done <<< "$runs"
+
+  # The crossing check runs inside reset_core, so a list without it judged nothing.
+  if ! grep -q '^row count crossing' "$work"/*.log; then
+    echo "no run printed the row count crossing summary"
+    status=1
+  fi
   return $status
 }
 
