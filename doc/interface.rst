@@ -31,8 +31,9 @@ them, and the model is not the tie-break.
 =======
 
 All stream ports belong to ``clk`` and all APB ports to ``pclk``. Every
-stream input is captured by a flop with no logic ahead of it, and every
-stream output, tready included, comes straight from a flop. The ports are
+stream input but m_point_tready is captured by a flop with no logic ahead
+of it. m_point_tready enables the load of the output stage. Every stream
+output, tready included, comes straight from a flop. The ports are
 listed in the table below.
 
 =================== ===== ======= ============================================
@@ -83,8 +84,9 @@ The ``scan_out`` bits carry no function in that mode.
 
 The stream ports, the row buffers, the matcher and the depth stage run on
 ``clk``. The APB registers run on ``pclk``. The two clocks have no phase
-relation. Every signal that crosses between them passes a two-flop
-synchronizer or is held stable by a handshake (section 10).
+relation. clk may run at any frequency up to 135 MHz and pclk at any up
+to 50 MHz, in any ratio. Every signal that crosses between them passes a
+two-flop synchronizer or is held stable by a handshake (section 10).
 
 3.2 Reset behaviour
 -------------------
@@ -104,6 +106,8 @@ high, until a beat with tuser arrives, and that beat is column 0 and 1 of
 row 0 of a new frame. Any point of a row pair that was in flight at the
 reset is lost. The phase source must restart both cameras at the same
 frame, since the core has no way to pair rows of different frames.
+The phase sources are not reset by rst_n and may keep tvalid high while
+the core is in reset. No beat is accepted until tready rises.
 
 ``presetn`` returns every APB register to its reset value and makes the
 APB side send the whole reset-value set to the core again (section 10).
@@ -151,8 +155,10 @@ is 0 at the start of a frame and counts up by one per row pair, modulo
 
 Each stream has a double-buffered row store, so each camera can be one
 row pair ahead of the matcher. The stream stalls (tready low) when both of
-its buffers hold rows that the matcher has not finished. Left and right
-are not aligned with each other at the beat level.
+its buffers hold rows that the matcher has not finished. After an early
+tlast the stream also stalls while its row is padded, about one cycle for
+every two missing beats. Left and right are not aligned with each other
+at the beat level.
 
 5 Matching
 ==========
@@ -342,7 +348,12 @@ Offset  Register      Type  Fields
 FB, THRESHOLD and DISP_RANGE act only through a set sent to the core.
 ROW_COUNT counts a row pair when the beat with tlast is accepted. It
 reaches the APB side through a synchronizer and lags the stream by up to
-five pclk cycles. STATUS.CORE_READY lags likewise.
+six pclk cycles, and STATUS.CORE_READY by up to five. After rst_n falls,
+ROW_COUNT reads the count before the reset or 0 up to the third pclk
+edge, and 0 from that edge until the core sends a row pair after its
+release. After an APB reset CORE_READY reads 0 in a transfer that starts
+in the first two pclk cycles after pready rises, and ROW_COUNT in the
+first three.
 
 10 Configuration set
 ====================
@@ -358,6 +369,9 @@ a send buffer, clears the flag, and hands the buffer to the core with a
 four-phase request and acknowledge. STATUS.SEND_PENDING is high from the
 flag being set until the acknowledge of the transfer that took it is
 seen on the APB side.
+
+A core reset sets the flag at the third pclk edge after rst_n falls,
+and the flag stays set while the core is in reset.
 
 The core keeps the last set received. A row pair that begins a frame
 takes the set that the core holds when the first of its two first beats
@@ -410,17 +424,19 @@ the columns beyond it.
 The window must stream ahead of the targets, without a match being
 retired, for these columns of lead:
 
-* pass 1: the disparity of the first matched right pixel above DISP_MIN,
+* pass 1: the disparity of the first matched right pixel less DISP_MIN,
   and every rise of disparity from one matched right pixel to the next;
 * pass 2: every fall of disparity from one matched left pixel to the
   next;
-* columns of a searched row that follow a run of invalid target pixels,
-  when the searched row is valid over those columns.
+* columns of a searched row that follow a run of target pixels that get
+  no stop column (rules 2, 3 and 5 of section 5.2), when the searched row
+  is valid over those columns, one column for each such target.
 
 With WINDOW_DEPTH 12 a row pair takes about 534 + L/4 cycles in the
-matcher, where L is its lead in columns, including the cycles of invalid
-runs above. The scene condition for one row pair every 600 core cycles
-is therefore L <= 260 columns for every row pair. The sustained
+matcher, where L is its lead in columns, and each cycle of an invalid
+searched run counts as four columns. The scene condition for one row pair
+every 600 core cycles is therefore L <= 260 columns for every row pair.
+The condition holds at every WINDOW_DEPTH from 12 to 24. The sustained
 workload meets it, and the throughput test prints ``FIGURE row_cycles N``,
 the longest interval between the last output beats of two successive
 row pairs, with the inputs always valid and the output always ready.

@@ -172,7 +172,8 @@ registers, and an SRAM lead of 0.5 to 1.1 ns at the slow corner (0.25 to
 ===================
 
 The port budgets of the functional mode are listed below. Stream ports
-are registered at the boundary, with no logic between pin and flop.
+are registered at the boundary, with the one exception given in section 2
+of the interface specification (m_point_tready).
 
 =========================== ====== ============= ======== ========
 Interface                   Edge   Pins          Input    Output
