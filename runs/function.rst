@@ -176,3 +176,53 @@ that holds the head slot at 0 for 40 clk cycles from point beat 64 of
 the workload run. The check fails the run at the next capture ("window
 captures slots 101 with no head slot, slots 111 in use"), and the script
 passes only on that message and BENCH FAIL.
+
+5 Row count crossing check
+==========================
+
+A core reset clears many bits of the Gray row count at once, and the
+APB side samples it through synchronizers that only the APB reset
+clears. A pclk edge inside the clear can capture some bits cleared and
+others not, and before commit ``a11129a`` such a word was decoded into
+ROW_COUNT (Gray 0x00FF of count 170 sampled as 0x007F reads 85). Since
+then the count runs one pclk stage behind the core's alive state and
+reads 0 while that state is low. Two-state simulation clears every bit
+in one instant, so the testbench makes the skew itself.
+
+At the end of the reset_core run the check loads a count into the core
+counter (6 from the run's traffic, and 170, 0x6DB6 and 0xAAAA written
+into the counter), resets the core at one of five times before a pclk
+edge, and forces the first synchronizer stage at the first pclk edge
+after rst_n falls to the old Gray word with only some bits kept, so that
+those bits clear one edge late. Each count gets 40 patterns (each bit
+late alone, each bit early alone, eight stripes), each with and without
+the alive flag also one edge late. Back-to-back ROW_COUNT reads from
+both pclk phases span every reset, and each must return the old count
+or 0. The check is compiled with HOWLITE_CROSSING_CHECK, which CI's step
+``window_check`` defines, for the same reason as the window head check.
+
+================================= ==============
+Figure                            reset_core
+================================= ==============
+Forced samples                    368
+Of them with the alive flag late  184
+ROW_COUNT reads                   3,680
+Wrong reads                       0
+================================= ==============
+
+``tests/faults/row_count_reset_bad.sh`` builds the same bench with the
+crossing of ``a11129a^`` (``tests/faults/row_count_reset_bad.sv``). The
+check makes 184 wrong reads in the 368 trials, the first "ROW_COUNT reads 1
+across a core reset from 6 (Gray 0005 sampled as 0001)", and the script
+passes only when every bench error is such a read and the run ends with
+BENCH FAIL. It was also run with the mended crossing in place of the
+fault (the script failed), without Verilator and without the SRAM
+models (both failed).
+
+The check models bits that clear one edge late at the first edge after
+the fall. It does not model a spread over several edges, a metastable
+value that reaches the second stage, a skew of the acknowledge and
+has_set status bits, or an APB reset at the same time. The force on the
+alive flag assumes its bit position in the status synchronizer, and only
+the count 6 is reached by real traffic. It runs on the RTL in two-state
+simulation only.
