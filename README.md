@@ -12,9 +12,15 @@ standard-cell flops.
 ![Routed layout of release 1.0.1, the final database of run 32](runs/route.png)
 
 RTL freeze is declared at commit `4a6d189`. Since release 1.0 the RTL
-has one change, the target FIFO's head registers (design review finding
-DR-20, runs 23 and 24), made for the setup miss; release 1.0.1 and run 32
-have it. The frozen outline is a die of 2,165.280 x 1,353.240 um
+has two changes. The target FIFO's head registers (design review finding
+DR-20, runs 23 and 24), made for the setup miss, are in release 1.0.1 and
+run 32. Since commit `a11129a` the row count crosses to the APB side one
+pclk stage behind the core's alive state and ROW_COUNT reads 0 while that
+state is low, so that a core reset, which clears many bits of the Gray
+count at once, never shows a count that did not exist (interface
+specification, section 9.2). No finished layout has this change yet:
+run 46, `make signoff` of commit `a11129a` from an empty build folder,
+is under way, and every layout figure below comes from the RTL before it. The frozen outline is a die of 2,165.280 x 1,353.240 um
 (2.930 mm2) with a core of 2,145.120 x 1,330.560 um, a goal of the locked
 limits.
 
@@ -39,8 +45,9 @@ folder (`runs/release-1.0.rst`).
 The figures below come from run 32 (commit `c267f05`) unless a row names
 another run. The function figures come from commit `2d7262e`, the mutant
 figures from commit `5ec8531`. `.ci/run` passed 10 of 10 steps in a clean
-clone with an empty HOME at commit `10fdf0a` in 23 minutes on three
-cores (and at `6fd966f` and at `c267f05`, the flow of release 1.0.1).
+clone with an empty HOME at commit `8d498d7` in 28 minutes on three
+cores, with the row count crossing check and its fault (and at `10fdf0a`,
+`6fd966f` and `c267f05`, the flow of release 1.0.1).
 
 The flow on this branch has changed since `c267f05`: one clock tree per
 band (`983a9f0`), two global-route repair rounds (`3b879bc`), delay
@@ -180,6 +187,9 @@ Closed since then, without a whole sign-off run on them yet:
   hook declared its clusters in the order of a Tcl array's names, which
   changes from run to run, and now takes them in database order
   (`runs/run-24.rst`, section 8);
+- the row count crossing check in the RTL bench (`runs/function.rst`,
+  section 5), which forces skewed core-reset samples into the row count
+  synchronizer and reads ROW_COUNT around each, with its fault script;
 - the window head check in the RTL bench, the CI flow step's faults (an
   SDC command that matches nothing, an unconstrained output, an
   overlapping and a turned SRAM, an unconnected supply) and a reading of
@@ -319,7 +329,8 @@ The test command, which CI runs, is
     make ci
 
 It runs the model self-test, `signoff run --only lock,design,bench,coverage,mutants`,
-the depth sweep, the RTL bench with the window head check, the pin-order
+the depth sweep, the RTL bench with the window head and row count
+crossing checks, the pin-order
 file against the RTL, the flow through placement with its checks of
 constraints, macros and supplies, `signoff run --early` on the placed
 database, the floorplan and scan check, the cell count, the four-state
