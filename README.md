@@ -13,34 +13,34 @@ standard-cell flops.
 
 RTL freeze is declared at commit `4a6d189`. Since release 1.0 the RTL
 has two changes. The target FIFO's head registers (design review finding
-DR-20, runs 23 and 24), made for the setup miss, are in release 1.0.1 and
-run 32. Since commit `a11129a` the row count crosses to the APB side one
-pclk stage behind the core's alive state and ROW_COUNT reads 0 while that
-state is low, so that a core reset, which clears many bits of the Gray
-count at once, never shows a count that did not exist (interface
-specification, section 9.2). No finished layout has this change yet:
-run 46, `make signoff` of commit `a11129a` from an empty build folder,
-is under way, and every layout figure below comes from the RTL before it. The frozen outline is a die of 2,165.280 x 1,353.240 um
-(2.930 mm2) with a core of 2,145.120 x 1,330.560 um, a goal of the locked
-limits.
+DR-20, runs 23 and 24) are in release 1.0.1 and every later layout.
+Since commit `a11129a` the row count reaches the APB side one pclk stage
+behind the core's alive state, and ROW_COUNT reads 0 while that state is
+low, so a core reset, which clears many bits of the Gray count at once,
+never shows a count that did not exist (interface specification, section
+9.2). No finished layout has the second change yet. Run 46, `make
+signoff` of commit `a11129a` from an empty build folder, is under way,
+and every layout figure below comes from the RTL before it. The frozen
+outline is a die of 2,165.280 x 1,353.240 um (2.930 mm2) with a core of
+2,145.120 x 1,330.560 um, a goal of the locked limits.
 
-**Release 1.0.1** is release 1.0 rebuilt from a fresh clone and an empty
-build folder: `make signoff` of commit `c267f05` at 8 threads (run 32,
-resumed by make across two sessions), then `make views` once, the LEF
-and the slow and fast Liberty views committed under `views/`, and the
-release sign-off run (`runs/release-1.0.1.rst`). The release commit is
-`6d5a711` (tag `v1.0.1`, branch `release-1.0.1`), with the flow of
-`c267f05` unchanged. Its release run (`signoff run --release`) ends
-SIGNOFF FAIL on the open slack, clocks and electrical items, and its
-`[[rebuilt]]` views, recorded figures and antenna check pass. The
-design is **not signed off**: run 32 ends SIGNOFF FAIL, with setup, hold,
-slew, SRAM output load and clock slew open and the project's own
-register skew and SRAM clock lead missed (`signoff/pending` now holds
-the misses of run 45, the best so far, below); its antenna,
-DRC, LVS, IR drop, equivalence, crossings and gate-level simulation
-pass. Release 1.0 (commit `70257fc`, tag `v1.0`) was the layout of run
-signoff-16, built by the flow of `e83dcd5`, not from an empty build
-folder (`runs/release-1.0.rst`).
+The design is **not signed off**. Release 1.0.1 (commit `6d5a711`, tag
+`v1.0.1`, branch `release-1.0.1`) is the layout of run 32, `make signoff`
+of commit `c267f05` from a fresh clone and an empty build folder at 8
+threads, with its LEF and its slow and fast Liberty views under `views/`
+(`runs/release-1.0.1.rst`). Its release run ends SIGNOFF FAIL on slack,
+clocks and electrical, and its `[[rebuilt]]` views, recorded figures and
+antenna check pass. Release 1.0 (commit `70257fc`, tag `v1.0`) was the
+layout of run signoff-16, built by the flow of `e83dcd5` (`runs/release-1.0.rst`).
+
+The best layout so far is run 45: the first ECO round of commit
+`10fdf0a` at 12 threads on the routed database of a clean build of the
+flow at `e476354` (run 41, byte for byte run 36's), then the whole
+sign-off. Its whole run ends SIGNOFF FAIL with 26 groups passing, DRC and
+LVS among them. Slack and electrical are open, and clocks, rebuilt and
+record fail (the last two because `views/` and `runs/signoff.csv` hold
+release 1.0.1's). `signoff/pending` holds its misses, and the record
+*Run 45: the first ECO round judged before its reroute* gives its causes.
 
 The figures below come from run 32 (commit `c267f05`) unless a row names
 another run. The function figures come from commit `2d7262e`, the mutant
@@ -49,74 +49,22 @@ clone with an empty HOME at commit `8d498d7` in 28 minutes on three
 cores, with the row count crossing check and its fault (and at `10fdf0a`,
 `6fd966f` and `c267f05`, the flow of release 1.0.1).
 
-The flow on this branch has changed since `c267f05`: one clock tree per
-band (`983a9f0`), two global-route repair rounds (`3b879bc`), delay
-cells for the hold misses that the ECO's repair leaves (`deb03cb`), and
-in the ECO round buffer chains at the top of early gated clock branches
-(`9d3a582`) and buffers after weak drivers on failing setup paths
-(`e476354`); `make signoff` writes the views before the whole run
-(`6b0263e`). Run 40, the ECO round of `e476354` on run 36's routed
-database (the band trees and two global-route repair rounds) through the
-whole sign-off, ends SIGNOFF FAIL with slack, clocks and electrical
-open (rows marked run 40 below). Four ECO commits followed from its
-causes (`e6e69fa`, `78cac08`, `db20005`, `c4eb211`: setup buffers near
-their drivers, slew margins, the ECO's extraction scaled as sign-off
-scales it, an overshooting chain buffer taken out). Run 42, their ECO
-round on run 36's routed database through the whole sign-off, ends
-SIGNOFF FAIL with setup at -1.045 ns, at two flops that the round upsized
-and its legalization moved 276 and 284 um (the next endpoint misses by
-0.320 ns), and meets clock slew (rows marked run 42). Since then the ECO
-keeps flops at their size and holds the legalizer within 50 um
-(`9f2cc9d`), and a trim round follows the full reroute (`f75fced`,
-`38376ef`, `6fd966f`): buffers after clock gate outputs over 0.3 ns of
-slew, later clocks for registers that end failing setup paths, only the
-changes that fit among the locked cells, and a reroute of only the nets
-that it touched. Run 41, the first round of `9f2cc9d` on the routed
-database of a clean build (byte for byte run 36's), read -0.286 ns on its
-estimate, but with the 50 um limit 175 cells found no room, the
-legalizer's last fallback moved 3,133 cells that kept their size, and
-after the full reroute sign-off read setup -1.406 ns (TNS -69.2 ns) and
-hold -0.132 ns (fast); its finishing steps ran without the trim round
-(`FINAL_FROM=eco`), and its sign-off meets clock slew and every SRAM
-output load (rows marked run 41; its figures come from the first round
-of `9f2cc9d` and the finishing steps and sign-off at `6fd966f`). The trim round's reroute among the
-kept wires does not converge on run 42's or run 41's rerouted database
-(the changes crowd one congested band), and a full reroute takes about
-three hours, so no trim round has yet reached a final database
-(`runs/run-44.rst`, `runs/run-43.rst`), and the finishing steps now start
-from the first round's database by default.
+The flow has changed since release 1.0.1 as listed below. Each change has
+a run record.
 
-Since then the first ECO round is judged before its reroute (`ed83188`,
-`7c7e17e`, `10fdf0a`; the record *Run 45: the first ECO round judged
-before its reroute*). Its legalization keeps every cell that it did not
-change in place: a resized cell without room within 20 um gets its old
-size back at its old place, a new data buffer or diode without room is
-taken out, and hold and clock path cells without room are placed alone.
-Ahead of the full reroute it then routes every net globally and reads the
-slack that the reroute will see (on the repaired databases of runs 40,
-41 and 42 this estimate read setup within 0.1 ns of their sign-off on the
-first two and 0.41 ns optimistic on the third), and repairs hold there
-rather than on the extraction, whose clock arrivals the reroute changes.
-On run 41's routed database the old legalization read -1.809 ns on that
-estimate; the new one read -0.478 ns (TNS -10.8 ns) with hold +0.020 ns
-at the fast corner (trial R12, at 3 threads). Run 45, `make eco` of
-`10fdf0a` at 12 threads on run 41's routed database, read -0.556 ns (TNS
--17.5 ns), hold +0.020 ns fast and 29 slew or capacitance violators on
-that estimate before its reroute. After its full reroute (1 h 34 min, no
-router marker) its sign-off reads setup -0.413 ns (68 endpoints, TNS
--8.14 ns), the best so far, hold -0.049 ns at the fast corner (31
-endpoints, from the `s_right_tdata` input ports into the right row
-writer's capture registers) and -0.015 ns typical, 13 slew and 1 SRAM
-output load misses and one clock pin at 163.3 ps; rows marked run 45
-below. Its whole sign-off ends SIGNOFF FAIL with 26 groups passing, DRC
-and LVS among them (failed: clocks, rebuilt, record; open: slack,
-electrical),
-and of its own checks the window distance (142.2 um), floorplan, scan
-shift and four-state checks pass and the register skew (1.366 ns slow,
-0.566 ns fast) misses. Since run 45, `375f9d0` repairs hold on the
-global-route estimate to 0.08 ns instead of 0.02 ns, since that estimate
-was 0.07 ns optimistic on run 45's worst hold paths; no run has used it
-yet.
+| Commits | Change |
+|---|---|
+| `983a9f0` | one clock tree per band |
+| `3b879bc` | two global-route repair rounds |
+| `deb03cb` | delay cells for the hold misses that the ECO's repair leaves |
+| `9d3a582`, `c4eb211` | ECO: buffer chains at the top of early gated clock branches |
+| `e476354`, `e6e69fa` | ECO: buffers near weak drivers on failing setup paths |
+| `78cac08`, `db20005` | ECO: slew margins, and its extraction scaled as sign-off scales it |
+| `6b0263e` | `make signoff` writes the views before the whole run |
+| `9f2cc9d` | ECO: flops keep their size |
+| `f75fced`, `38376ef`, `6fd966f` | trim round after the first ECO round (`FINAL_FROM=trim`), not used by default |
+| `ed83188`, `7c7e17e`, `10fdf0a` | ECO: unchanged cells keep their place, what does not fit is undone, and hold is repaired on a fresh global route before the full reroute |
+| `375f9d0` | ECO: hold margin 0.08 ns on that global route (first used by run 46) |
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -187,6 +135,10 @@ Closed since then, without a whole sign-off run on them yet:
   hook declared its clusters in the order of a Tcl array's names, which
   changes from run to run, and now takes them in database order
   (`runs/run-24.rst`, section 8);
+- the interface specification's lead count for targets without a stop
+  column (section 11), the m_point_tready exception (section 2), the
+  clock ranges, the padding stall, and what ROW_COUNT, CORE_READY and the
+  pending flag read after each reset (sections 3, 4.2, 9.2 and 10.1);
 - the row count crossing check in the RTL bench (`runs/function.rst`,
   section 5), which forces skewed core-reset samples into the row count
   synchronizer and reads ROW_COUNT around each, with its fault script;
@@ -199,104 +151,41 @@ Open (each is a row of `signoff/pending`, or of the project's own
 targets there):
 
 - setup at the slow corner misses by 0.413 ns in run 45 (68 endpoints,
-  TNS -8.14 ns; worst from lane 1's target register to the window slot 0
+  TNS -8.14 ns), from lane 1's target register to the window slot 0
   clock gate's enable, whose clock arrives 1.86 ns before the launching
-  flop's), by 0.868 ns in run 40 (65 endpoints,
-  TNS -12.5 ns), by 1.045 ns in run 42 (36 endpoints, TNS -4.48 ns) and
-  by 1.406 ns in run 41 (179 endpoints, TNS -69.2 ns; 0.912 ns and 256
-  endpoints in run 32), on paths from the lane target
-  registers through the lanes into the window control and the window
-  slot clock gates' enables. Run 42's two worst endpoints are flops that
-  the ECO round upsized and its legalization moved 276 and 284 um, and
-  its next endpoint misses by 0.320 ns; run 41's worst path has two
-  cells that its legalization moved 86.6 and 41.4 um although they kept
-  their size. The causes read are weak drivers
-  on long lane nets (`sg13g2_o21ai_1`, `sg13g2_a21oi_2`, which have no
-  larger size), the ECO round's full reroute (run 42's repair read
-  -0.143 ns before it and -1.045 ns after it), far and many moves in the
-  ECO's legalization where the placement leaves no room (`runs/run-43.rst`,
-  `runs/run-44.rst`), and window slot gate enables whose
-  gate clocks arrive 1.1 to 1.5 ns before their registers while those
-  registers launch failing paths themselves. Earlier causes are in
-  `runs/run-21.rst`, `runs/run-24.rst` and `runs/run-39.rst`. The window
-  control band has no free site: in trials of the first round, cells
-  there that kept their size were pushed 103 to 190 um by the changes
-  around them, and a setup repair on the global-route estimate read
-  -0.06 to -0.30 ns before its legalization and -1.6 to -3.0 ns after it.
-  Since `ed83188` no unchanged cell moves, and what does not fit is
-  undone (run 45 record, section 2); room in that band means a placement
-  change and a rebuild;
-- hold by 0.049 ns at the fast corner and 0.015 ns at the typical one in
-  run 45 (31 and 3 endpoints, from the `s_right_tdata` input ports into
-  the right row writer's capture registers; its round repaired hold on
-  the global-route estimate, which read +0.020 ns there); 13 slew and 1
-  SRAM output load misses and one clock pin at 163.3 ps (typical) in run
-  45;
-- hold by 0.018 ns at the fast corner in run 42 (2 endpoints, from the
-  input port `s_right_tdata[2]`; run 40: 0.006 ns, 1 endpoint; run 41:
-  0.132 ns fast and 0.219 ns slow, 177 endpoints fast, worst a scan path
-  from the window control into the right row buffer whose clocks arrive
-  0.386 ns apart), 23 slew and 2 SRAM output load misses in run 42 (40
-  and 1 in run 40; 16 and none in run 41), led by
-  the nets to the far-moved flops; run 40's clock slew misses sat behind
-  the depth meta 0 clock gate, whose output drove 665 um at 1.05 ns, and
-  run 42 has none;
-- the register clock skew is 1.366 ns slow (0.566 ns fast) in run 45,
-  0.385 ns slow (0.201 ns fast, met) in run
-  42, 0.349 ns in run 40 and 1.144 ns (0.482 ns fast) in run 41; in runs
-  41 and 45 the depth control's meta 1 registers arrive first (2.6 ns)
-  and in run 45 the window control registers whose clocks the capture
-  skew step delays last (3.97 ns), against the project's own 0.3 ns target
-  (0.835 and 0.509 ns in run 32). Each band has a clock tree of its own
-  since commit `983a9f0`, and the ECO round puts buffer chains ahead of
-  the early gated branches (`9d3a582`). The SRAM clock lead is inside its
-  windows at both corners in runs 40, 42 and 45;
-- the window flop to comparator distance is met in run 45 (142.2 um) and
-  in run 41 (191.9 um against 250 um; 144.5 um in run 40), and was
-  missed in run 42 (284.8 um, at a flop that its ECO legalization moved
-  245 um), so its pending row is dropped, while any ECO legalization
-  that moves flops far can miss it again;
-- the trim round (`f75fced`, `6fd966f`) has not reached a final
-  database: its reroute of the nets that it touched, among the kept
-  wires, had 8,193 router markers after six iterations on run 42's
-  rerouted database (run 43), and 14,258 after two with the changes
-  that fit only (`6fd966f`), where 788 nets picked at random on the same
-  database rerouted cleanly; the markers crowd one congested band. On run
-  41's rerouted database its repair read -0.728 ns (from -1.406 ns), and
-  its reroute of 5,479 nets was stopped in its first iteration. A full
-  reroute takes about three hours at 8 threads (`runs/run-44.rst`). The
-  finishing steps no longer start from it by default;
-- the clean rebuild: run 32, `make signoff` of commit `c267f05` in a
-  fresh clone with an empty build folder at 8 threads, ran to its end
-  (resumed by make in a second session; about seven hours of machine
-  time) and ends SIGNOFF FAIL with the open items above; it is the
-  layout of release 1.0.1. Run 36, `make signoff` of commit `3b879bc`
-  (clock trees by band, two global-route repair rounds; its clone moved
-  to `c5d8fdd` for the ECO round's hold delay cells during its detailed
-  routing) read -0.185 ns setup and -0.057 ns hold (fast) on its routed
-  extraction before the ECO round, against -0.424 and -0.253 ns in run
-  32 (`runs/run-34.rst`). Its ECO round was not run to its end: runs
-  40 and 42 take its routed database further with newer ECO rounds
-  (`runs/run-39.rst`). Run 41, `make signoff` of `e476354` from an empty
-  build folder, reached a routed database byte for byte equal to run
-  36's, so runs 40, 42 and 43 start from the routed database that a
-  clean build of the current flow gives. Its first ECO round (commit
-  `9f2cc9d`) and finishing steps without the trim round then ran through
-  the whole sign-off (SIGNOFF FAIL, above); a first round of commit
-  `6fd966f` began over its repaired database and was stopped, since
-  make's `-o` does not reach the sub-makes of `make signoff`, and the
-  sign-off steps were then run by hand. No whole run of the current
-  flow from an empty build folder has ended yet. The whole flow takes
-  about six to seven hours at 8 threads on this machine, so a clean run
-  spans two sessions and is resumed by make, which redoes a stage only
-  when its inputs' content changed;
+  flop's. The causes read are weak drivers on long lane nets
+  (`sg13g2_o21ai_1`, `sg13g2_a21oi_2`, which have no larger size),
+  window slot gate enables captured 1.1 to 1.9 ns before the registers
+  behind them, and a window control band without a free site, where a
+  repair after routing does not fit (run 45 record, section 2). Room there
+  means a placement change and a rebuild. Earlier misses and causes are
+  in the records of runs 21, 24, 39, 43, 44 and 45;
+- hold misses by 0.049 ns at the fast corner and 0.015 ns at the typical
+  one in run 45 (31 and 3 endpoints, from the `s_right_tdata` input ports
+  into the right row writer's capture registers), where the global-route
+  estimate of its repair read +0.020 ns. Commit `375f9d0` repairs to
+  0.08 ns on that estimate, and no finished run has used it yet;
+- 13 slew and 1 SRAM output load misses (to 1.213 ns and 68.7 fF) and one
+  clock pin at 163.3 ps (typical) in run 45;
+- the register clock skew is 1.366 ns slow and 0.566 ns fast in run 45
+  against the project's own 0.3 ns target (best 0.349 ns, run 40). The
+  depth control's meta 1 registers arrive first (2.6 ns), and the window
+  control registers whose clocks the ECO's capture skew step delays on
+  purpose arrive last (3.97 ns), so that step and the target conflict;
+- the trim round has not reached a final database. Its reroute among the
+  kept wires did not converge on runs 42 and 41's rerouted databases
+  (runs 43 and 44), and the finishing steps start from the first round's
+  database by default;
+- a clean `make signoff` takes about seven hours at 8 threads and the
+  whole sign-off about 90 minutes more, so it spans sessions and resumes
+  by make, which redoes a stage only when its inputs' content changed. No
+  run of the current flow from an empty build folder has reached the
+  whole sign-off yet (run 46 is under way);
 - timing-driven global placement stops in the placer with RSZ-2008 (runs
   place-17b, place-17c and 26), so it stays off;
-- the committed views and `runs/signoff.csv` are run 32's; a layout
-  built by a later flow writes other views and figures, so the
-  `[[rebuilt]]` and record checks fail on it until a new release commits
-  them (run 40: the LEF equals the committed one, the Liberty views and
-  the hold and power figures do not).
+- the committed views and `runs/signoff.csv` are release 1.0.1's, so the
+  `[[rebuilt]]` and record checks fail on any later layout until a new
+  release commits its own.
 
 Mutants that survive the bench are listed in the run record
 `runs/function.rst`.
