@@ -124,6 +124,8 @@ trial-R12 (40)    12    eco   -0.48(41) -10.8    0.02 (41) not run  not run not 
 run-45    10fdf0a 12    eco   -0.56(41) -17.5    0.02 (41) not run  not run not read
 run-45    10fdf0a 12    eco   -0.41(29) -8.14    -0.05(29) 0        0       not read
 run-45    10fdf0a 12    final -0.413    -8.14    -0.049    0        0 (7)   1.168 (24)
+run-46    a11129a 12    cts   -2.32     -343.5   not read  not run  not run 1.898 (2)
+run-46    a11129a 12    grt   -0.92 (4) -82.2    -0.37(43) 0        not run 1.907 (2)
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -298,6 +300,9 @@ the first ECO round judged before its reroute*, section 3): SIGNOFF
 FAIL, 26 groups pass with DRC and LVS; setup, hold, slew, SRAM load and
 clock slew open, the committed views and recorded figures differing.
 
+(43) Fast corner on the global-route estimate, with the RTL of
+``a11129a`` (the row count crossing), from an empty build folder.
+
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst
 paths, and run place-07 is the first to meet both the placement slack
@@ -326,7 +331,8 @@ buffers and the scaled extraction in the ECO round), ``run-43.rst``
 legalizer held within 50 um), ``run-44.rst`` (why the trim round's
 reroute does not converge, legalization trials, run 41's ECO round and
 sign-off), ``run-45.rst`` (the first ECO round judged on a fresh global
-routing before its reroute, legalization trials, run 45),
+routing before its reroute, legalization trials, run 45), ``run-46.rst``
+(the clean build of the row count crossing change),
 ``release-1.0.rst`` and ``release-1.0.1.rst`` (the release records, the
 latter with run 32's sign-off) and
 ``function.rst`` for the function checks. The layout picture

@@ -19,8 +19,11 @@ behind the core's alive state, and ROW_COUNT reads 0 while that state is
 low, so a core reset, which clears many bits of the Gray count at once,
 never shows a count that did not exist (interface specification, section
 9.2). No finished layout has the second change yet. Run 46, `make
-signoff` of commit `a11129a` from an empty build folder, is under way,
-and every layout figure below comes from the RTL before it. The frozen
+signoff` of commit `a11129a` from an empty build folder at 12 threads, is
+under way: its global routing read -0.92 ns of setup (run 36: -0.53 ns)
+and its detailed routing was still running at the latest reading (record
+*Run 46: clean build of the row count crossing*). Every layout figure
+below comes from the RTL before it. The frozen
 outline is a die of 2,165.280 x 1,353.240 um (2.930 mm2) with a core of
 2,145.120 x 1,330.560 um, a goal of the locked limits.
 
