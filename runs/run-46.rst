@@ -56,10 +56,53 @@ cells that the repair strung on the lane's side path stand on it too.
 2 Detailed routing
 ==================
 
-Detailed routing started from the second round's database at 12 threads.
-Its markers after each iteration were 42,744, 21,870, 21,454, 5,518,
-2,563, 1,811, 1,380, 1,067, 825, 750, 343, 308, 172, 125, 73, 62, 62 and
-146 (iteration 17), about 15 minutes an iteration from the tenth on. Run
-36 had none after its sixteenth. The run goes on; its routed figures, the
-ECO round, the layout picture and the whole sign-off follow in this record
-when they are read.
+Detailed routing started from the second round's database at 12 threads
+and ended without a marker in 3 h 40 min (CPU time 3.8 times the elapsed
+time). Its markers after each of its 26 optimization iterations were
+42,744, 21,870, 21,454, 5,518, 2,563, 1,811, 1,380, 1,067, 825, 750, 343,
+308, 172, 125, 73, 62, 62, 146, 31, 27 and six times 12 (Metal2 shorts
+and spacing), and its last guide-tile iteration left 0. Run 36 had
+none after its sixteenth. The global route stage with its two repair
+rounds took 43 min.
+
+The routed database, before the ECO round, is shown in ``route-46.png``
+(``flow/layout_image.tcl``, scaled as the other pictures). The window
+and its lanes (highlighted) sit in the middle band between the SRAM
+tiers, as in earlier runs.
+
+3 Routed database
+=================
+
+The ECO round's first step reads the routed database with its own
+extraction, scaled per corner as sign-off scales it
+(``build/flow/reports/eco/eco_before.rpt``):
+
+=========== ============== ============= ============= ================
+Run         Setup, slow    Hold, slow    Hold, fast    Slew/cap misses
+=========== ============== ============= ============= ================
+36          -0.185 ns      not read      -0.057 ns     not read
+46          -1.239 ns      -0.101 ns     -0.063 ns     125
+=========== ============== ============= ============= ================
+
+Setup TNS is -158.85 ns and the typical corner's hold -0.071 ns. The worst
+path runs from a window slot register into lane 0's match result, a path
+that was not among the worst of run 36:
+
+::
+
+  3.506  u_matcher/u_window.g_slot[2].phase_word[31]$_DFF_P_/CLK
+  1  0.030  0.481  0.429   4.854 ^ g_lane[0].u_lane/_3111_/Y (sg13g2_o21ai_1)
+  1  0.099  0.658  0.679   5.957 ^ g_lane[0].u_lane/_3113_/Y (sg13g2_a21oi_2)
+  1  0.034  0.182  0.293   7.791 v g_lane[0].u_lane/rebuffer20014/X (sg13g2_buf_1)
+  1  0.042  0.222  0.327   8.118 v g_lane[0].u_lane/rebuffer19698/X (sg13g2_buf_1)
+  8  0.173  0.555  0.584   9.217 ^ g_lane[0].u_lane/fanout8553/X (sg13g2_buf_2)
+  1  0.043  0.481  0.660   9.877 v g_lane[0].u_lane/_4618_/Y (sg13g2_nand2_1)
+  1  0.051  0.499  0.519  10.728 v g_lane[0].u_lane/_4644_/Y (sg13g2_nand2_1)
+                          11.235 ^ g_lane[0].u_lane/result_match$_DFFE_PN0P_/D
+  3.151  capture clock, slack -1.239 ns
+
+Weak cells drive long lane wires (0.03 to 0.17 pF) along the whole path,
+and the launch clock arrives 0.355 ns after the capture clock. The ECO
+round's repair was running at the end of the session; its figures, the
+full reroute, the finishing steps and the whole sign-off follow in this
+record when they are read.

@@ -126,6 +126,7 @@ run-45    10fdf0a 12    eco   -0.41(29) -8.14    -0.05(29) 0        0       not 
 run-45    10fdf0a 12    final -0.413    -8.14    -0.049    0        0 (7)   1.168 (24)
 run-46    a11129a 12    cts   -2.32     -343.5   not read  not run  not run 1.898 (2)
 run-46    a11129a 12    grt   -0.92 (4) -82.2    -0.37(43) 0        not run 1.907 (2)
+run-46    a11129a 12    drt   -1.24(44) -158.9   -0.10(44) 0        0       not read
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -302,6 +303,10 @@ clock slew open, the committed views and recorded figures differing.
 
 (43) Fast corner on the global-route estimate, with the RTL of
 ``a11129a`` (the row count crossing), from an empty build folder.
+
+(44) The ECO round's own extraction of run 46's routed database, scaled
+per corner as sign-off scales it; hold is the worst of the three corners
+(slow; fast -0.063 ns).
 
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst

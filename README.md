@@ -20,10 +20,11 @@ low, so a core reset, which clears many bits of the Gray count at once,
 never shows a count that did not exist (interface specification, section
 9.2). No finished layout has the second change yet. Run 46, `make
 signoff` of commit `a11129a` from an empty build folder at 12 threads, is
-under way: its global routing read -0.92 ns of setup (run 36: -0.53 ns)
-and its detailed routing was still running at the latest reading (record
-*Run 46: clean build of the row count crossing*). Every layout figure
-below comes from the RTL before it. The frozen
+under way. Its routed database, without a router marker, reads setup
+-1.239 ns and hold -0.101 ns on the ECO round's extraction (run 36:
+-0.185 ns and -0.057 ns), and its ECO round was running at the latest
+reading (record *Run 46: clean build of the row count crossing*). Every
+layout figure below comes from the RTL before it. The frozen
 outline is a die of 2,165.280 x 1,353.240 um (2.930 mm2) with a core of
 2,145.120 x 1,330.560 um, a goal of the locked limits.
 
