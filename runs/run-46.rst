@@ -102,7 +102,38 @@ that was not among the worst of run 36:
   3.151  capture clock, slack -1.239 ns
 
 Weak cells drive long lane wires (0.03 to 0.17 pF) along the whole path,
-and the launch clock arrives 0.355 ns after the capture clock. The ECO
-round's repair was running at the end of the session; its figures, the
-full reroute, the finishing steps and the whole sign-off follow in this
-record when they are read.
+and the launch clock arrives 0.355 ns after the capture clock.
+
+4 First ECO round, stopped before its reroute
+=============================================
+
+The round's repair (``build/flow/eco_repair.log``) read the figures below.
+Hold is the worst corner; the fast corner's is given in parentheses.
+
+====================== ============ ===================== ==============
+Step                   Setup, slow  Hold                  Slew/cap
+====================== ============ ===================== ==============
+routed, extraction     -1.239 ns    -0.101 (-0.063) ns    125
+legalized, extraction  -0.651 ns    -0.005 (-0.085) ns    13
+global-route estimate  -1.006 ns    -0.636 (-0.324) ns    46
+after its hold repair  -1.799 ns    -0.258 (-0.209) ns    176
+====================== ============ ===================== ==============
+
+The repair on the extraction (551 buffers in 402 nets, 174 cells upsized,
+426 diodes) gained 0.59 ns and fitted, but the fresh global routing of
+every net read 0.36 ns less and a hold miss of 0.636 ns at the slow corner
+that the extraction did not show. The hold repair there stopped at
+-0.249 ns (RSZ-0064, worst at the scan data pin of
+``u_rowbuf_left0/rd_data[63]``) and left 1,190 cells to legalize, of
+which 640 found no room in the first pass and 55 were at last placed
+alone within 300 um. Setup then read -1.799 ns on the estimate. Run 45's
+round on run 36's placement read -0.556 ns and +0.020 ns hold at the same
+step.
+
+The full reroute had started when the run was stopped by hand at the
+end of the session, since it could not end within it and its estimate
+was already worse than the routed database. The build folder keeps
+``route.odb`` and ``eco_repair.odb``. Not read: the cause of the hold
+miss on the estimate (which clock nets the fresh global routing
+lengthens), the finishing steps, the whole sign-off and the project's own
+checks on this RTL.

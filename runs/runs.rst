@@ -127,6 +127,7 @@ run-45    10fdf0a 12    final -0.413    -8.14    -0.049    0        0 (7)   1.16
 run-46    a11129a 12    cts   -2.32     -343.5   not read  not run  not run 1.898 (2)
 run-46    a11129a 12    grt   -0.92 (4) -82.2    -0.37(43) 0        not run 1.907 (2)
 run-46    a11129a 12    drt   -1.24(44) -158.9   -0.10(44) 0        0       not read
+run-46    a11129a 12    eco   -1.80(41) not read -0.21(41) not run  stopped not read
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.

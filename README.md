@@ -20,11 +20,13 @@ low, so a core reset, which clears many bits of the Gray count at once,
 never shows a count that did not exist (interface specification, section
 9.2). No finished layout has the second change yet. Run 46, `make
 signoff` of commit `a11129a` from an empty build folder at 12 threads, is
-under way. Its routed database, without a router marker, reads setup
+not finished. Its routed database, without a router marker, reads setup
 -1.239 ns and hold -0.101 ns on the ECO round's extraction (run 36:
--0.185 ns and -0.057 ns), and its ECO round was running at the latest
-reading (record *Run 46: clean build of the row count crossing*). Every
-layout figure below comes from the RTL before it. The frozen
+-0.185 ns and -0.057 ns). Its first ECO round read -1.799 ns of setup and
+-0.258 ns of hold on its global-route estimate after the hold repair, so
+it was stopped before its full reroute (record *Run 46: clean build of
+the row count crossing*). Every layout figure below comes from the RTL
+before it. The frozen
 outline is a die of 2,165.280 x 1,353.240 um (2.930 mm2) with a core of
 2,145.120 x 1,330.560 um, a goal of the locked limits.
 
@@ -184,7 +186,7 @@ targets there):
   whole sign-off about 90 minutes more, so it spans sessions and resumes
   by make, which redoes a stage only when its inputs' content changed. No
   run of the current flow from an empty build folder has reached the
-  whole sign-off yet (run 46 is under way);
+  whole sign-off yet (run 46 stopped in its first ECO round);
 - timing-driven global placement stops in the placer with RSZ-2008 (runs
   place-17b, place-17c and 26), so it stays off;
 - the committed views and `runs/signoff.csv` are release 1.0.1's, so the
