@@ -54,12 +54,12 @@ INPUTS_route     = $(WORK)/cts.odb flow/config.mk flow/route.mk \
                    flow/global_route.tcl flow/global_route_repair.tcl flow/detail_route.tcl
 INPUTS_eco_repair = $(WORK)/route.odb constraints/func.sdc flow/extract.tcl flow/eco_repair.tcl \
                     flow/eco_clock_skew.tcl flow/eco_capture_skew.tcl flow/eco_setup_buffers.tcl \
-                    flow/eco_corners.tcl flow/spef_scale.py flow/set_rc.tcl flow/spef_select.py
+                    flow/eco_corners.tcl flow/spef_scale.py flow/set_rc.tcl
 INPUTS_eco       = $(WORK)/eco_repair.odb $(WORK)/eco_nets.txt constraints/func.sdc \
                    flow/extract.tcl flow/eco_route.tcl flow/eco_corners.tcl flow/spef_scale.py
 INPUTS_trim_repair = $(WORK)/eco.odb constraints/func.sdc flow/extract.tcl flow/eco_repair.tcl \
                      flow/eco_clock_skew.tcl flow/eco_capture_skew.tcl flow/eco_setup_buffers.tcl \
-                     flow/eco_corners.tcl flow/spef_scale.py flow/set_rc.tcl flow/spef_select.py
+                     flow/eco_corners.tcl flow/spef_scale.py flow/set_rc.tcl
 INPUTS_trim      = $(WORK)/trim_repair.odb $(WORK)/trim_nets.txt constraints/func.sdc \
                    flow/extract.tcl flow/eco_route.tcl flow/eco_corners.tcl flow/spef_scale.py
 INPUTS_final     = $(WORK)/$(FINAL_FROM).odb flow/config.mk

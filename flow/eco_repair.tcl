@@ -881,80 +881,8 @@ report_round legalized
 # ns). So the first round routes every net globally here and reads that
 # estimate, which sees every cell where the reroute will find it, before
 # the reroute of about three hours. The wires go, as in the full reroute.
-# Clock nets that the round left as they were keep their extraction on that
-# estimate. On run 46's routed database, before any repair, the fresh global
-# routing put the registers' clock arrivals at the slow corner 0.12 to 0.74
-# ns later than the extraction of the same wires (mean 0.32 ns; the depth
-# control's meta clock gates 0.64 ns, the consistency checks 0.21 ns), and
-# its hold repair there put in buffers for 1,221 endpoints (run 46, record
-# section 5). The reroute follows the same global routing as the route
-# stage, so its clock wires are like the extracted ones, and the estimate's
-# clock delays are its own error. A clock net keeps its extraction when
-# its pins and every cell on it are unchanged; new and changed clock nets
-# stay estimated.
-proc kept_clock_nets {} {
-  set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $::net_before $name] || [dict get $::net_before $name] ne [net_signature $net]} {
-      continue
-    }
-    set same 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set inst_name [$inst getName]
-      if {![dict exists $::cell_before $inst_name]} {
-        set same 0
-        break
-      }
-      lassign [dict get $::cell_before $inst_name] master origin
-      if {$master ne [[$inst getMaster] getName] || $origin ne [$inst getOrigin]} {
-        set same 0
-        break
-      }
-    }
-    if {$same} {
-      lappend names $name
-    }
-  }
-  return $names
-}
-
-proc read_kept_clock_spefs {names} {
-  set list_file $::env(REPORTS_DIR)/eco_kept_clock_nets.txt
-  set stream [open $list_file w]
-  puts $stream [join $names "\n"]
-  close $stream
-  foreach corner $::corners {
-    set factor [dict get $::corner_cap_factor $corner]
-    set file $::env(SPEF)
-    if {$factor != 1.0} {
-      set file "[file rootname $::env(SPEF)]_$corner.spef"
-    }
-    set kept $::env(REPORTS_DIR)/eco_kept_clock_$corner.spef
-    exec python3 $::spef_selector $file $kept $list_file >@ stdout 2>@ stderr
-    read_spef -corner $corner $kept
-  }
-}
-set ::spef_selector [file join $flow_dir spef_select.py]
-
 if {$global_pass} {
   stamp "global route pass"
-  set kept_clock [kept_clock_nets]
-  set clock_count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-      incr clock_count
-    }
-  }
-  puts "ECO global route pass: [llength $kept_clock] of $clock_count clock nets keep their extraction"
-  if {[llength $kept_clock] == 0} {
-    puts "ERROR: no clock net keeps its extraction"
-    exit 1
-  }
   global_route -end_incremental
   set destroyed 0
   foreach net [$block getNets] {
@@ -996,7 +924,6 @@ if {$global_pass} {
     }
   }
   estimate_parasitics -global_routing
-  read_kept_clock_spefs $kept_clock
   report_round routed
 
   # One more repair on that estimate, for hold only, its cells legalized
@@ -1019,7 +946,6 @@ if {$global_pass} {
   legalize_changes $cell_routed routed_hold 0
   global_route -end_incremental
   estimate_parasitics -global_routing
-  read_kept_clock_spefs [kept_clock_nets]
   report_round routed_hold
 }
 
