@@ -132,7 +132,7 @@ $(WORK)/eco_repair.odb: $(STAMPS)/eco_repair.sha256
 	  openroad -no_init -exit flow/extract.tcl > $(WORK)/extract.log 2>&1
 	ODB=$(WORK)/route.odb SDC=constraints/func.sdc SPEF=$(WORK)/reports/eco/route.spef \
 	  OUTPUT=$@.tmp NETS=$(WORK)/eco_nets.txt REPORTS_DIR=$(WORK)/reports/eco \
-	  DRC_REPORT=$(REPORTS)/5_route_drc.rpt REROUTE=$(ECO_REROUTE) \
+	  DRC_REPORT=$(REPORTS)/5_route_drc.rpt REROUTE=$(ECO_REROUTE) GLOBAL_PASS=$(ECO_GLOBAL_PASS) \
 	  openroad -threads $(NUM_CORES) -no_init -exit flow/eco_repair.tcl 2>&1 | tee $(WORK)/eco_repair.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
@@ -142,6 +142,11 @@ $(WORK)/eco_repair.odb: $(STAMPS)/eco_repair.sha256
 # choice is not part of the stage's stamp: after changing it, remove
 # $(STAMPS)/eco.sha256.
 ECO_REROUTE ?= full
+# ECO_GLOBAL_PASS=1 reads the first round's slack and repairs its hold on a
+# fresh global routing ahead of the full reroute (runs 45 and 46); left out
+# by default, since that estimate's clock delays are 0.12 to 0.74 ns off
+# the extraction (flow/eco_repair.tcl).
+ECO_GLOBAL_PASS ?= 0
 eco: $(WORK)/eco.odb
 $(WORK)/eco.odb: $(STAMPS)/eco.sha256
 	ODB=$(WORK)/eco_repair.odb NETS=$(WORK)/eco_nets.txt SDC=constraints/func.sdc \

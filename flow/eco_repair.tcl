@@ -25,9 +25,11 @@
 #   DRC_REPORT   optional: the router's marker report; the nets it names are
 #                rerouted as well
 #   ROUND        optional: first (default) or trim
-#   REROUTE      optional: the reroute that follows, full (default) or nets;
-#                ahead of a full reroute the first round reads its slack and
-#                repairs hold on a fresh global routing of every net
+#   REROUTE      optional: the reroute that follows, full (default) or nets
+#   GLOBAL_PASS  optional: 1 to read the first round's slack and repair its
+#                hold on a fresh global routing of every net ahead of a full
+#                reroute (the global-route pass); 0 (default) to repair hold
+#                on the extracted view
 
 foreach name {ODB SDC SPEF OUTPUT NETS REPORTS_DIR} {
   if {![info exists ::env($name)]} {
@@ -61,9 +63,27 @@ if {$reroute ni {full nets}} {
   puts "ERROR: REROUTE is $reroute, not full or nets"
   exit 1
 }
-# Ahead of a full reroute the first round reads its slack on a fresh global
-# routing of every net, and repairs hold there (the global-route pass below)
-set global_pass [expr {$eco_round eq "first" && $reroute eq "full"}]
+# The global-route pass below reads the first round's slack on a fresh
+# global routing of every net and repairs hold there. Its clock delays are
+# its own error: on run 46's routed database, before any repair, that
+# estimate put the registers' clock arrivals at the slow corner 0.12 to
+# 0.74 ns later than the extraction of the same wires (mean 0.32 ns; the
+# depth control's meta clock gates 0.64 ns, the consistency checks 0.21
+# ns), and after run 46's repair its hold repair answered 1,221 endpoints
+# at up to -0.636 ns, whose 1,190 cells to legalize took setup on the
+# estimate from -1.006 to -1.799 ns. The reroute follows a global routing
+# with the route stage's capacities, so its clock wires are like the
+# extracted ones. The pass is therefore left out unless GLOBAL_PASS is 1,
+# and hold is repaired on the extracted view, where the clock nets that
+# the round leaves alone keep their extraction.
+set global_pass 0
+if {[info exists ::env(GLOBAL_PASS)] && $::env(GLOBAL_PASS) ne ""} {
+  if {$::env(GLOBAL_PASS) ni {0 1}} {
+    puts "ERROR: GLOBAL_PASS is $::env(GLOBAL_PASS), not 0 or 1"
+    exit 1
+  }
+  set global_pass [expr {$::env(GLOBAL_PASS) && $eco_round eq "first" && $reroute eq "full"}]
+}
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source $flow_dir/eco_corners.tcl
@@ -362,15 +382,11 @@ set setup_buffer_cell sg13g2_buf_4
 source $flow_dir/eco_setup_buffers.tcl
 
 set hold_cell  sg13g2_dlygate4sd3_1
-# Hold is repaired here on the extracted view only when no global-route pass
-# follows. Ahead of a full reroute these repairs fixed hold for clock
-# arrivals that the reroute changes: on run 41's routed database the
-# global-route estimate read hold at -0.277 ns after them, and the 110 or so
-# hold buffers that found no room within 20 um, placed alone, took setup
-# there from -0.622 to -0.892 ns with the pass's own hold repair (run 45,
-# trials R9 and R11). Without them the pass alone took hold from -0.263 to
-# +0.115 ns (slow) and +0.020 ns (fast) and left setup at -0.478 ns
-# (trial R12).
+# Hold is repaired here on the extracted view unless the global-route pass
+# follows (GLOBAL_PASS=1), which repairs it on its own estimate instead.
+# Trials on run 41's routed database that repaired hold here and then read
+# that estimate found -0.277 ns of hold (run 45, trials R9 and R11); those
+# figures carry the estimate's clock delay error (see GLOBAL_PASS above).
 if {!$global_pass} {
 stamp hold
 # Run signoff-16 found -0.086 ns at the fast corner after a round that met
