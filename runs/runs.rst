@@ -128,6 +128,7 @@ run-46    a11129a 12    cts   -2.32     -343.5   not read  not run  not run 1.89
 run-46    a11129a 12    grt   -0.92 (4) -82.2    -0.37(43) 0        not run 1.907 (2)
 run-46    a11129a 12    drt   -1.24(44) -158.9   -0.10(44) 0        0       not read
 run-46    a11129a 12    eco   -1.80(41) not read -0.21(41) not run  stopped not read
+run-47    (45)    12    eco   -0.65(28) -29.7    0.01 (28) not run  not run not read
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -309,6 +310,11 @@ clock slew open, the committed views and recorded figures differing.
 per corner as sign-off scales it; hold is the worst of the three corners
 (slow; fast -0.063 ns).
 
+(45) The first ECO round of commit ``7e186d1`` (hold repaired on the
+extracted view, no global-route pass) on run 46's routed database, in a
+clone that holds run 46's build folder (the record *Run 47: the first
+ECO round on the extracted view*); hold at the fast corner.
+
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst
 paths, and run place-07 is the first to meet both the placement slack
@@ -338,7 +344,9 @@ legalizer held within 50 um), ``run-44.rst`` (why the trim round's
 reroute does not converge, legalization trials, run 41's ECO round and
 sign-off), ``run-45.rst`` (the first ECO round judged on a fresh global
 routing before its reroute, legalization trials, run 45), ``run-46.rst``
-(the clean build of the row count crossing change),
+(the clean build of the row count crossing change), ``run-47.rst`` (the
+global-route estimate's clock delays, and the first ECO round on the
+extracted view),
 ``release-1.0.rst`` and ``release-1.0.1.rst`` (the release records, the
 latter with run 32's sign-off) and
 ``function.rst`` for the function checks. The layout picture
