@@ -18,19 +18,29 @@ The latest round ran ``signoff run signoff/howlite.toml --only
 bench,mutants -j 2`` on a work tree whose RTL is still that of commit
 02973b7, with the framing case extended (section 2) and the window head
 check in the testbench (section 4). Coverage was not run in that round.
-The figures of the three runs are compared below.
+The column 7e186d1 is CI's step ``signoff run signoff/howlite.toml
+--only lock,design,bench,coverage,mutants -j 8`` in a fresh clone of
+commit 7e186d1 with an empty HOME (three cores), whose RTL is that of
+commit a11129a (the row count crossing). The figures of the four runs
+are compared below.
 
-================= ============ ============ ============ ============
-Figure            Limit        baeeeec      2d7262e      Latest round
-================= ============ ============ ============ ============
-bench_row_cycles  600          546          546          546
-invalid region    600 (bench)  580          580          580
-flat plate d 300  600 (bench)  585          585          585
-Lines covered     90%          99.8%        100%         not run
-Branches covered  90%          99.5%        99.7%        not run
-Mutants, all      26 of 30     26 of 30     27 of 30     27 of 30
-Mutants, control  14 of 20     17 of 20     18 of 20     18 of 20
-================= ============ ============ ============ ============
+================= ============ ============ ============ ============ ============
+Figure            Limit        baeeeec      2d7262e      Latest round 7e186d1
+================= ============ ============ ============ ============ ============
+bench_row_cycles  600          546          546          546          546
+invalid region    600 (bench)  580          580          580          580
+flat plate d 300  600 (bench)  585          585          585          585
+Lines covered     90%          99.8%        100%         not run      100%
+Branches covered  90%          99.5%        99.7%        not run      99.75%
+Mutants, all      26 of 30     26 of 30     27 of 30     27 of 30     28 of 30
+Mutants, control  14 of 20     17 of 20     18 of 20     18 of 20     18 of 20
+================= ============ ============ ============ ============ ============
+
+The draw of 7e186d1 holds the same mutants. Mutant 13 (the row count
+synchronizer's output never reset) is proved equivalent there, since the
+row count that it feeds is held at 0 until the core's alive state has
+crossed, so it no longer counts as a survivor; mutants 15, 27, 91 and
+101 survive as before.
 
 The one branch not reached is in ``howlite_reset_sync.sv`` (line 26).
 
@@ -70,10 +80,12 @@ as its reading predicts.
 3 Survivors
 ===========
 
-These mutants survive the bench in the latest round, each under the
-draw number that sign-off gives it. None was proved equivalent by the
-tool. Each is listed with the reading made of it and the result of that
-round.
+These mutants survived the bench in the latest round on the RTL of
+02973b7, each under the draw number that sign-off gives it; none was
+proved equivalent by the tool there. Each is listed with the reading
+made of it and the result of that round. On the RTL of a11129a (column
+7e186d1 above) the tool proves mutant 13 equivalent, and the other four
+survive.
 
 =========================== ============================================= ==========
 Mutant                      Reading                                       Result

@@ -49,11 +49,11 @@ release 1.0.1's). `signoff/pending` holds its misses, and the record
 *Run 45: the first ECO round judged before its reroute* gives its causes.
 
 The figures below come from run 32 (commit `c267f05`) unless a row names
-another run. The function figures come from commit `2d7262e`, the mutant
-figures from commit `5ec8531`. `.ci/run` passed 10 of 10 steps in a clean
-clone with an empty HOME at commit `8d498d7` in 28 minutes on three
-cores, with the row count crossing check and its fault (and at `10fdf0a`,
-`6fd966f` and `c267f05`, the flow of release 1.0.1).
+another run. The function, coverage and mutant figures come from CI's step at
+commit `7e186d1`, whose RTL is that of `a11129a`. `.ci/run` passed 10
+of 10 steps in a clean clone with an empty HOME at commit `7e186d1` in
+30 minutes on three cores, with the row count crossing check and its
+fault (and at `8d498d7`, `10fdf0a`, `6fd966f` and `c267f05`).
 
 The flow has changed since release 1.0.1 as listed below. Each change has
 a run record.
@@ -82,8 +82,8 @@ a run record.
 | Row pair rate, 400 invalid columns | 600 cycles | 580 cycles | bench `invalid` |
 | Row pair rate, depths 12 / 16 / 24 | 600 cycles | 546 / 544 / 542 | `tests/depth_sweep.sh` |
 | Points bit-exact against the model | all runs | 11 of 11 runs, RTL and final netlist | bench, run 32 (gatesim, 22 of 22 items) |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (one more proved equivalent) | `signoff --only bench,mutants`, commit `5ec8531` |
-| Line and branch coverage | 90% | 100% lines, 99.7% branches | `signoff --only coverage`, commit `2d7262e` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (two and one more proved equivalent; survivors read in the record *Function checks of the RTL*, section 3) | `signoff --only bench,coverage,mutants` in CI, commit `7e186d1` |
+| Line and branch coverage | 90% | 100% lines, 99.75% branches | `signoff --only bench,coverage,mutants` in CI, commit `7e186d1` |
 | Synthesized cells | about 31,000 planned, 62,000 ceiling | 59,292 with SRAMs and abc buffers; signoff's size check passes | `tests/check_cells.sh`, run 32 |
 | Window flop to comparator | 250 um | 142.2 um routed (run 45); 144.5 um (run 40; run 42: 284.8 um, missed, at a flop that the ECO's legalization moved 245 um; run 41: 191.9 um; run 32: 133.0 um) | `flow/window_distance.tcl`, run 45, 40, 42 and 41 layouts |
 | Scan shift through eight chains | every chain | 8 of 8 chains, 6,999 flops, on the final netlist | `tests/scan_shift.sh`, run 32 layout |
@@ -145,8 +145,8 @@ Closed since then, without a whole sign-off run on them yet:
   column (section 11), the m_point_tready exception (section 2), the
   clock ranges, the padding stall, and what ROW_COUNT, CORE_READY and the
   pending flag read after each reset (sections 3, 4.2, 9.2 and 10.1);
-- the row count crossing check in the RTL bench (`runs/function.rst`,
-  section 5), which forces skewed core-reset samples into the row count
+- the row count crossing check in the RTL bench (record *Function
+  checks of the RTL*, section 5), which forces skewed core-reset samples into the row count
   synchronizer and reads ROW_COUNT around each, with its fault script;
 - the window head check in the RTL bench, the CI flow step's faults (an
   SDC command that matches nothing, an unconstrained output, an
@@ -193,8 +193,8 @@ targets there):
   `[[rebuilt]]` and record checks fail on any later layout until a new
   release commits its own.
 
-Mutants that survive the bench are listed in the run record
-`runs/function.rst`.
+Mutants that survive the bench are listed in the record *Function
+checks of the RTL*, section 3.
 
 ## Layout of the repository
 
@@ -235,10 +235,13 @@ simulation and every fault script under `tests/faults` but the views'
 `make final` builds the flow from synthesis to GDS, each stage saved and
 rerun only when the content of its inputs changes, with one ECO round
 between routing and the finishing steps (`make eco-repair`: clock fanout
-split, antenna diodes, slew and setup repair on the routed database
-with sign-off's extraction at the slow, typical and fast corners, the
-changes legalized only where they fit, then every net routed globally,
-the slack read on that estimate and hold repaired there; then
+split, antenna diodes, slew, hold and setup repair on the routed
+database with sign-off's extraction at the slow, typical and fast
+corners, the changes legalized only where they fit; with
+`ECO_GLOBAL_PASS=1` hold is repaired instead on a fresh global routing
+of every net, whose clock delays are 0.12 to 0.74 ns off the extraction
+(record *Run 47: the first ECO round on the extracted view*, section
+1); then
 `make eco`: every signal wire removed and the design routed again from a
 fresh global routing, with up to four antenna rounds). With
 `FINAL_FROM=trim` a trim round
