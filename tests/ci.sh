@@ -126,6 +126,7 @@ step model_selftest   python3 model/howlite_model.py --selftest
 step signoff_function signoff run signoff/howlite.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 step depth_sweep      bash tests/depth_sweep.sh
 step window_check     window_check
+step long_frame       bash tests/long_frame.sh
 
 # flow through global placement, with the floorplan and scan check
 step pin_order        python3 flow/gen_pin_order.py --check

@@ -2,7 +2,6 @@
 # ============================================================================
 # long_frame.sh  Row numbers over a frame of 4,100 row pairs
 # ============================================================================
-# Usage: tests/long_frame.sh [rtl folder [work folder]]
 set -uo pipefail
 
 fail() {
@@ -14,7 +13,7 @@ fail() {
 # Tools and sources
 # ----------------------------------------------------------------------------
 
-# Folders given by the caller are taken from the caller's directory.
+# Optional RTL and work folders, from the caller's directory
 rtl=${1:-}
 work=${2:-}
 if [ -n "$rtl" ]; then
@@ -85,12 +84,12 @@ timeout 300 "$work/obj/Vlong_frame_tb" +verilator+seed+1 > "$log" 2>&1 < /dev/nu
 run_seconds=$((SECONDS - start))
 echo "run ${run_seconds} s"
 
-verdict=$(grep -E '^(PASS|FAIL) ' "$log" | tail -1)
+# The first failure decides, whatever was printed after it.
+first_failure=$(grep -m 1 '^FAIL ' "$log")
+[ -z "$first_failure" ] || fail "${first_failure#FAIL }"
 [ "$status" -ne 124 ] || fail "time-out after ${run_seconds} s, see $log"
-if [[ $verdict == FAIL\ * ]]; then
-  fail "${verdict#FAIL }"
-fi
-if [ "$status" -ne 0 ] || [ -z "$verdict" ] || grep -q '%Error' "$log"; then
+verdict=$(grep '^PASS ' "$log")
+if [ "$status" -ne 0 ] || [ "$(grep -c '^PASS ' "$log")" -ne 1 ] || grep -q '%Error' "$log"; then
   tail -5 "$log"
   fail "bench exit $status without a verdict, see $log"
 fi

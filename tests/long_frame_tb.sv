@@ -138,8 +138,15 @@ module long_frame_tb;
     cycle <= cycle + 1;
   end
 
+  // $finish stops the run only at the end of the time step, so the first
+  // failure is latched and every later check or verdict is suppressed.
+  bit failed = 1'b0;
+
   task automatic fail(input string reason);
-    $display("FAIL %s (clk cycle %0d)", reason, cycle);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("FAIL %s (clk cycle %0d)", reason, cycle);
+    end
     $finish;
   endtask
 
@@ -376,8 +383,10 @@ module long_frame_tb;
     repeat (DRAIN_CYCLES) @(posedge clk);
     apb_expect(ADDR_ROW_COUNT, 32'(row_pairs % 65536), "ROW_COUNT");
 
-    $display("PASS %0d row pairs, %0d point beats, frame %0d clk cycles, %0d in all",
-             row_pairs, row_pairs * ROW_BEATS, last_point - frame_start + 1, cycle);
+    if (!failed) begin
+      $display("PASS %0d row pairs, %0d point beats, frame %0d clk cycles, %0d in all",
+               row_pairs, row_pairs * ROW_BEATS, last_point - frame_start + 1, cycle);
+    end
     $finish;
   end
 
