@@ -145,8 +145,22 @@ stuck at 0                  bench's time. Bit 12 is first set at row
                             may take, and the gate-level runs of the
                             final netlist (26 to 31 us a second) would
                             need about nine minutes for each of their
-                            four starts
+                            four starts. The project's own long frame
+                            test kills it (below)
 =========================== ============================================= ==========
+
+Mutant 101 is caught outside the sign-off bench by ``tests/long_frame.sh``,
+a testbench of its own (``tests/long_frame_tb.sv``, written from the
+interface specification) that sends one frame of 4,100 row pairs with
+every phase invalid and checks the row number, tuser and tlast of each
+of the 2,099,200 point beats, then ROW_COUNT. On the RTL of a11129a it
+passes in 2,169,948 clk cycles (Verilator, 12 s to build and 8 s to run
+on three cores). ``tests/faults/row_number_bit12_bad.sh`` holds bit 12 of
+the row pair counter at 0 in a copy of the RTL, as the mutant does at
+the counter's increment, and the test fails there at row pair 4,096
+("row number reads 0x0000 and 0x0000, expected 0x1000"). CI runs both.
+The stimulus finds no match, so this test covers framing and row numbers
+only, with one seed and no stall on either side.
 
 4 Window head check
 ===================

@@ -123,3 +123,10 @@ legalized              -0.651 ns    +0.114 / +0.075 / +0.014   13
 Setup TNS is -29.68 ns after legalization, hold TNS 0. 4,529 nets
 changed; every wire then goes for the full reroute, which started its
 detailed routing at 22:00 (12 threads).
+
+The worst path after legalization is of run 45's kind: from lane 3's
+target register (clock at 3.755 ns) through the lane and the window
+control to the enable of the window slot 0 clock gate, whose clock
+arrives at 1.869 ns; the gate stands at the root of the slot's branch,
+so the path has 1.9 ns less than a period between flops would give it,
+and 22 cells on it.

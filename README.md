@@ -145,6 +145,10 @@ Closed since then, without a whole sign-off run on them yet:
   column (section 11), the m_point_tready exception (section 2), the
   clock ranges, the padding stall, and what ROW_COUNT, CORE_READY and the
   pending flag read after each reset (sections 3, 4.2, 9.2 and 10.1);
+- the long frame test (`tests/long_frame.sh`, 4,100 row pairs in one
+  frame), which checks the row number of every point beat and catches
+  surviving mutant 101 with its fault script (record *Function checks of
+  the RTL*, section 3);
 - the row count crossing check in the RTL bench (record *Function
   checks of the RTL*, section 5), which forces skewed core-reset samples into the row count
   synchronizer and reads ROW_COUNT around each, with its fault script;
@@ -225,7 +229,7 @@ The test command, which CI runs, is
 
 It runs the model self-test, `signoff run --only lock,design,bench,coverage,mutants`,
 the depth sweep, the RTL bench with the window head and row count
-crossing checks, the pin-order
+crossing checks, the long frame test, the pin-order
 file against the RTL, the flow through placement with its checks of
 constraints, macros and supplies, `signoff run --early` on the placed
 database, the floorplan and scan check, the cell count, the four-state
