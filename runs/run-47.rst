@@ -130,3 +130,28 @@ control to the enable of the window slot 0 clock gate, whose clock
 arrives at 1.869 ns; the gate stands at the root of the slot's branch,
 so the path has 1.9 ns less than a period between flops would give it,
 and 22 cells on it.
+
+5 The full reroute
+==================
+
+The reroute (``flow/eco_route.tcl``, 12 threads) routed every net
+globally without overflow, put in antenna diodes over four rounds (109,
+42, 9 and 7 violations, then none) and started detailed routing at
+22:00. Markers after each iteration, with its time:
+
+========= ========= ========= ========= ========= ========= =========
+Iteration 0         1         2         3         4         5
+Markers   45,532    24,638    24,253    7,214     4,061     3,215
+Minutes   12        11        12        12        8         11
+========= ========= ========= ========= ========= ========= =========
+
+========= ========= ========= ========= ========= =========
+Iteration 6         7         8         9         10
+Markers   2,531     2,060     1,768     1,376     770
+Minutes   9         9         18        26        32
+========= ========= ========= ========= ========= =========
+
+From the eighth iteration on one or two threads worked at a time (51
+minutes of CPU time in the 32 minutes of the tenth), on a few regions
+that the log does not name. Run 45's full reroute took 1 h 34 min in all;
+run 46's route stage needed 26 iterations and 3 h 40 min.

@@ -19,13 +19,20 @@ behind the core's alive state, and ROW_COUNT reads 0 while that state is
 low, so a core reset, which clears many bits of the Gray count at once,
 never shows a count that did not exist (interface specification, section
 9.2). No finished layout has the second change yet. Run 46, `make
-signoff` of commit `a11129a` from an empty build folder at 12 threads, is
-not finished. Its routed database, without a router marker, reads setup
--1.239 ns and hold -0.101 ns on the ECO round's extraction (run 36:
--0.185 ns and -0.057 ns). Its first ECO round read -1.799 ns of setup and
--0.258 ns of hold on its global-route estimate after the hold repair, so
-it was stopped before its full reroute (record *Run 46: clean build of
-the row count crossing*). Every layout figure below comes from the RTL
+signoff` of commit `a11129a` from an empty build folder at 12 threads,
+routed without a router marker; its routed database reads setup -1.239
+ns and hold -0.101 ns on the ECO round's extraction (run 36: -0.185 ns
+and -0.057 ns). Its first ECO round repaired hold on a fresh global
+routing whose clock arrivals proved 0.12 to 0.74 ns later than the
+extraction of the same wires, and was stopped at -1.799 ns of setup
+(record *Run 46: clean build of the row count crossing*). Run 47 is the
+first ECO round of commit `7e186d1`, which repairs hold on the extracted
+view instead, on run 46's routed database: -0.651 ns of setup and
++0.014 ns of hold (fast) after legalization, 13 slew or load misses. Its
+full reroute had reached 770 router markers after ten iterations (2 h
+45 min) and was still running when this was written, so it has no
+sign-off yet (record *Run 47: the first ECO round on the extracted
+view*). Every layout figure below comes from the RTL
 before it. The frozen
 outline is a die of 2,165.280 x 1,353.240 um (2.930 mm2) with a core of
 2,145.120 x 1,330.560 um, a goal of the locked limits.
@@ -71,6 +78,7 @@ a run record.
 | `f75fced`, `38376ef`, `6fd966f` | trim round after the first ECO round (`FINAL_FROM=trim`), not used by default |
 | `ed83188`, `7c7e17e`, `10fdf0a` | ECO: unchanged cells keep their place, what does not fit is undone, and hold is repaired on a fresh global route before the full reroute |
 | `375f9d0` | ECO: hold margin 0.08 ns on that global route (first used by run 46) |
+| `7e186d1` | ECO: hold repaired on the extracted view, the global-route pass left out unless `ECO_GLOBAL_PASS=1` (run 47, not finished) |
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -173,8 +181,11 @@ targets there):
 - hold misses by 0.049 ns at the fast corner and 0.015 ns at the typical
   one in run 45 (31 and 3 endpoints, from the `s_right_tdata` input ports
   into the right row writer's capture registers), where the global-route
-  estimate of its repair read +0.020 ns. Commit `375f9d0` repairs to
-  0.08 ns on that estimate, and no finished run has used it yet;
+  estimate of its repair read +0.020 ns. That estimate's clock arrivals
+  are 0.12 to 0.74 ns off the extraction (record *Run 47: the first ECO round on the
+  extracted view*, section 1), so
+  commit `7e186d1` repairs hold on the extracted view with a margin of
+  0.08 ns; no finished run has used it yet;
 - 13 slew and 1 SRAM output load misses (to 1.213 ns and 68.7 fF) and one
   clock pin at 163.3 ps (typical) in run 45;
 - the register clock skew is 1.366 ns slow and 0.566 ns fast in run 45
@@ -190,7 +201,8 @@ targets there):
   whole sign-off about 90 minutes more, so it spans sessions and resumes
   by make, which redoes a stage only when its inputs' content changed. No
   run of the current flow from an empty build folder has reached the
-  whole sign-off yet (run 46 stopped in its first ECO round);
+  whole sign-off yet (run 46 stopped in its first ECO round, and run 47's
+  full reroute on its routed database had not ended);
 - timing-driven global placement stops in the placer with RSZ-2008 (runs
   place-17b, place-17c and 26), so it stays off;
 - the committed views and `runs/signoff.csv` are release 1.0.1's, so the
