@@ -155,3 +155,36 @@ From the eighth iteration on one or two threads worked at a time (51
 minutes of CPU time in the 32 minutes of the tenth), on a few regions
 that the log does not name. Run 45's full reroute took 1 h 34 min in all;
 run 46's route stage needed 26 iterations and 3 h 40 min.
+
+Its eleventh to thirteenth iterations left 316 (after the twelfth) and
+306 markers, about 25 minutes each. The run was stopped by hand in its
+fourteenth iteration, since the router could not end, and the sign-off
+after it could not run, in the time left. The build folder keeps
+``eco_repair.odb``; the reroute must start again from it.
+
+6 Routing capacity of the reroute
+=================================
+
+The global routing of the reroute was repeated on ``eco_repair.odb`` in
+a scratch session (not committed) at three sets of layer adjustments,
+without detailed routing:
+
+=================== ========== ========== ========== ========== ==========
+Metal2/3/4/5        Metal2     Metal3     Metal4     Metal5     Overflow
+=================== ========== ========== ========== ========== ==========
+0.35/0.2/0.1/0.05   44.1%      52.4%      16.3%      24.4%      0
+0.5/0.35/0.1/0.05   49.2%      57.8%      22.5%      30.1%      114
+0.65/0.5/0.15/0.15  61.7%      69.2%      34.0%      41.6%      11,527
+=================== ========== ========== ========== ========== ==========
+
+The figures are the usage of each layer's derated capacity. The first
+row is the flow's setting, which the route stage and the reroute use.
+The block uses Metal4 and Metal5 little on average, but every edge of the
+second setting's overflow lies in the matcher between x 479 and 1,422 um
+and y 522 and 904 um, on nets from the window's shadow words and the
+window control's entry words into the lanes. That band can take no more
+of its routing off Metal2 and Metal3, which is where the detailed router
+spends its later iterations. Settings that leave the lower layers more
+room, as the sign-off command's notes on closing suggest for IHP blocks
+of this size (0.65, 0.5 and 0.15), overflow here. Room in the band
+itself would need a placement change.

@@ -129,6 +129,7 @@ run-46    a11129a 12    grt   -0.92 (4) -82.2    -0.37(43) 0        not run 1.90
 run-46    a11129a 12    drt   -1.24(44) -158.9   -0.10(44) 0        0       not read
 run-46    a11129a 12    eco   -1.80(41) not read -0.21(41) not run  stopped not read
 run-47    (45)    12    eco   -0.65(28) -29.7    0.01 (28) not run  not run not read
+run-47    (45)    12    drt   stopped   stopped  stopped   0        306(46) not read
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -314,6 +315,9 @@ per corner as sign-off scales it; hold is the worst of the three corners
 extracted view, no global-route pass) on run 46's routed database, in a
 clone that holds run 46's build folder (the record *Run 47: the first
 ECO round on the extracted view*); hold at the fast corner.
+
+(46) Markers after the thirteenth iteration of the full reroute, which
+was stopped in its fourteenth (about 25 minutes an iteration by then).
 
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst

@@ -29,8 +29,8 @@ extraction of the same wires, and was stopped at -1.799 ns of setup
 first ECO round of commit `7e186d1`, which repairs hold on the extracted
 view instead, on run 46's routed database: -0.651 ns of setup and
 +0.014 ns of hold (fast) after legalization, 13 slew or load misses. Its
-full reroute had reached 770 router markers after ten iterations (2 h
-45 min) and was still running when this was written, so it has no
+full reroute still had 306 router markers after thirteen iterations (4
+h, the later ones about 25 minutes each) and was stopped, so it has no
 sign-off yet (record *Run 47: the first ECO round on the extracted
 view*). Every layout figure below comes from the RTL
 before it. The frozen
@@ -57,10 +57,11 @@ release 1.0.1's). `signoff/pending` holds its misses, and the record
 
 The figures below come from run 32 (commit `c267f05`) unless a row names
 another run. The function, coverage and mutant figures come from CI's step at
-commit `7e186d1`, whose RTL is that of `a11129a`. `.ci/run` passed 10
-of 10 steps in a clean clone with an empty HOME at commit `7e186d1` in
-30 minutes on three cores, with the row count crossing check and its
-fault (and at `8d498d7`, `10fdf0a`, `6fd966f` and `c267f05`).
+commit `7e186d1`, whose RTL is that of `a11129a`. `.ci/run` passed 11
+of 11 steps in a clean clone with an empty HOME at commit `32e04a7` in
+34 minutes on three cores, with the long frame test and its fault, and
+10 of 10 at `7e186d1` (and earlier at `8d498d7`, `10fdf0a`, `6fd966f`
+and `c267f05`). Later commits change only documents and records.
 
 The flow has changed since release 1.0.1 as listed below. Each change has
 a run record.
@@ -202,7 +203,12 @@ targets there):
   by make, which redoes a stage only when its inputs' content changed. No
   run of the current flow from an empty build folder has reached the
   whole sign-off yet (run 46 stopped in its first ECO round, and run 47's
-  full reroute on its routed database had not ended);
+  full reroute on its routed database was stopped at 306 markers after
+  four hours, where run 45's took 1 h 34 min). On this placement the
+  matcher band between the SRAM tiers cannot move routing off Metal2 and
+  Metal3 without overflow (record *Run 47: the first ECO round on the
+  extracted view*, section 6), so the detailed
+  router's later iterations crawl there;
 - timing-driven global placement stops in the placer with RSZ-2008 (runs
   place-17b, place-17c and 26), so it stays off;
 - the committed views and `runs/signoff.csv` are release 1.0.1's, so the
