@@ -29,13 +29,14 @@ all: final
 # ----------------------------------------------------------------------------
 
 # The finishing steps start from the first ECO round's rerouted database
-# (eco), or with FINAL_FROM=trim from the trim round's. The trim round's
-# reroute among the kept wires has not converged on any database yet
-# (runs 43 and 44), so the default is eco. The final stage's stamp holds
-# the database that it starts from.
+# (eco), with FINAL_FROM=trim from the trim round's, or with
+# FINAL_FROM=route from the route stage's, with no ECO round. The trim
+# round's reroute among the kept wires has not converged on any database
+# yet (runs 43 and 44), so the default is eco. The final stage's stamp
+# holds the database that it starts from.
 FINAL_FROM ?= eco
-ifeq ($(filter $(FINAL_FROM),trim eco),)
-$(error FINAL_FROM is $(FINAL_FROM), not trim or eco)
+ifeq ($(filter $(FINAL_FROM),trim eco route),)
+$(error FINAL_FROM is $(FINAL_FROM), not trim, eco or route)
 endif
 
 INPUTS_synth     = $(RTL) constraints/func.sdc flow/config.mk flow/synth.mk
@@ -184,7 +185,7 @@ $(WORK)/trim.odb: $(STAMPS)/trim.sha256
 	  test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
 
-# The finishing steps start from the trimmed database (FINAL_FROM above)
+# The finishing steps start from the database that FINAL_FROM names (above)
 final: $(WORK)/final.odb
 $(WORK)/final.odb: $(STAMPS)/final.sha256
 	cp $(WORK)/$(FINAL_FROM).odb $(RESULTS)/5_route.odb
