@@ -49,7 +49,7 @@ INPUTS_place     = $(WORK)/floorplan.odb flow/config.mk flow/place.mk \
                    flow/set_rc.tcl flow/window_clusters.tcl flow/global_place.tcl \
                    flow/scan_stitch.tcl flow/place.tcl flow/rebuffer_chains.tcl
 INPUTS_cts       = $(WORK)/place.odb flow/config.mk flow/cts.mk \
-                   constraints/func.sdc flow/cts_prepare.tcl flow/clock_gate_split.tcl \
+                   constraints/func.sdc flow/cts_prepare.tcl \
                    flow/cts_sram_clock.tcl flow/cts.tcl
 INPUTS_route     = $(WORK)/cts.odb flow/config.mk flow/route.mk \
                    flow/global_route.tcl flow/global_route_repair.tcl flow/detail_route.tcl

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_prepare.tcl  SRAM clock pins, clock gates and band taps before the tree
+# cts_prepare.tcl  SRAM clock pins leave the tree builder
 # ============================================================================
 
 # The tree builder balances the SRAMs and clock gates as one macro tree,
@@ -19,9 +19,6 @@ puts "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"
 if {[llength $::sram_clock_pins] != 8} {
   error "expected 8 SRAM clock pins, found [llength $::sram_clock_pins]"
 }
-
-# Clock gates with more than eight registers are split by position
-source $::env(HOWLITE_FLOW)/clock_gate_split.tcl
 
 # Clock slew target
 # Sign-off holds every clock pin to 150 ps, which the tree builder and its
