@@ -130,6 +130,10 @@ run-46    a11129a 12    drt   -1.24(44) -158.9   -0.10(44) 0        0       not 
 run-46    a11129a 12    eco   -1.80(41) not read -0.21(41) not run  stopped not read
 run-47    (45)    12    eco   -0.65(28) -29.7    0.01 (28) not run  not run not read
 run-47    (45)    12    drt   stopped   stopped  stopped   0        306(46) not read
+run-48    46c915e 12    final -1.239    -158.8   -0.11(47) 0        0 (7)   1.161 (24)
+run-49    (47)    12    drt   stopped   stopped  stopped   0        (48)    not read
+cts-50a   72aed63 12    cts   -1.49(49) -269.0   not read  not run  not run not read
+cts-50a   72aed63 12    grt   -1.36     -194.1   -0.58(50) 0        not run not read
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -319,6 +323,24 @@ ECO round on the extracted view*); hold at the fast corner.
 (46) Markers after the thirteenth iteration of the full reroute, which
 was stopped in its fourteenth (about 25 minutes an iteration by then).
 
+(47) Run 46's routed database through the finishing steps with no ECO
+round (``FINAL_FROM=route``) and the whole sign-off at 6 threads (the
+record *Run 48: run 46's routed database, finished and signed off
+whole*): SIGNOFF FAIL, 24 groups pass with DRC and LVS; slack, clocks
+and electrical open, antenna, rebuilt and record fail; hold is the
+worst corner (slow, -0.106 ns; fast -0.063 ns).
+
+(48) Run 47's full reroute restarted at 8 threads; its markers after
+iterations 0 and 1 (45,532 and 24,638) were run 47's, and it was
+stopped (the record *Run 48*, section 5).
+
+(49) The clock tree stage's own hook report (run 46's same report:
+-1.44 ns, TNS -199.55 ns), on run 46's placement at 8 threads, with the
+clock gates split into groups of at most eight (the record *Run 48*,
+section 5).
+
+(50) Fast corner on the global-route estimate (slow -0.87 ns).
+
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst
 paths, and run place-07 is the first to meet both the placement slack
@@ -350,12 +372,15 @@ sign-off), ``run-45.rst`` (the first ECO round judged on a fresh global
 routing before its reroute, legalization trials, run 45), ``run-46.rst``
 (the clean build of the row count crossing change), ``run-47.rst`` (the
 global-route estimate's clock delays, and the first ECO round on the
-extracted view),
+extracted view), ``run-48.rst`` (run 46's routed database finished with
+no ECO round and signed off whole, run 49 and the clock gate split of
+run cts-50a),
 ``release-1.0.rst`` and ``release-1.0.1.rst`` (the release records, the
 latter with run 32's sign-off) and
 ``function.rst`` for the function checks. The layout picture
 ``place.png`` is that of run place-07, and ``route.png`` that of the
 final database of run 32, the release 1.0.1 layout (``flow/layout_image.tcl``, scaled to
 1,000 pixels and 64 colours with ImageMagick's ``convert``); ``route-42.png``
-is that of run 42's final database, and ``route-41.png`` that of run 41's
-(finishing steps without the trim round), made the same way.
+is that of run 42's final database, ``route-41.png`` that of run 41's
+(finishing steps without the trim round), and ``route-48.png`` that of
+run 48's final database (256 colours), made the same way.
