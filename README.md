@@ -61,10 +61,10 @@ The figures below come from run 32 (commit `c267f05`) unless a row names
 another run. Where run 48, the current RTL's layout, was read, its
 figure comes first in the row. The function, coverage and mutant figures come from CI's step at
 commit `7e186d1`, whose RTL is that of `a11129a`. `.ci/run` passed 11
-of 11 steps in a clean clone with an empty HOME at commit `32e04a7` in
-34 minutes on three cores, with the long frame test and its fault, and
-10 of 10 at `7e186d1` (and earlier at `8d498d7`, `10fdf0a`, `6fd966f`
-and `c267f05`). Later commits change only documents and records.
+of 11 steps in a clean clone with an empty HOME at commit `0a696e5` in
+32 minutes on three cores, with the long frame test and its fault (and
+earlier at `32e04a7`), and 10 of 10 at `7e186d1` (and earlier at
+`8d498d7`, `10fdf0a`, `6fd966f` and `c267f05`). Later commits change only documents and records.
 
 The flow has changed since release 1.0.1 as listed below. Each change has
 a run record.
