@@ -134,6 +134,8 @@ run-48    46c915e 12    final -1.239    -158.8   -0.11(47) 0        0 (7)   1.16
 run-49    (47)    12    drt   stopped   stopped  stopped   0        (48)    not read
 cts-50a   72aed63 12    cts   -1.49(49) -269.0   not read  not run  not run not read
 cts-50a   72aed63 12    grt   -1.36     -194.1   -0.58(50) 0        not run not read
+run-51    0a696e5 12    cts   -2.32(51) -343.5   not read  not run  not run 1.898 (2)
+run-51    0a696e5 12    grt   -0.92 (4) -82.2    -0.37(43) 0        not run 1.907 (2)
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -341,6 +343,11 @@ section 5).
 
 (50) Fast corner on the global-route estimate (slow -0.87 ns).
 
+(51) ``make route NUM_CORES=12`` from an empty build folder on a
+replaced machine; every stage figure up to global routing, and the
+router's markers as far as they were read, repeat run 46's (the record
+*Run 51: run 46's stages rebuilt from an empty build*).
+
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst
 paths, and run place-07 is the first to meet both the placement slack
@@ -374,7 +381,8 @@ routing before its reroute, legalization trials, run 45), ``run-46.rst``
 global-route estimate's clock delays, and the first ECO round on the
 extracted view), ``run-48.rst`` (run 46's routed database finished with
 no ECO round and signed off whole, run 49 and the clock gate split of
-run cts-50a),
+run cts-50a), ``run-51.rst`` (run 46's stages rebuilt on a replaced
+machine),
 ``release-1.0.rst`` and ``release-1.0.1.rst`` (the release records, the
 latter with run 32's sign-off) and
 ``function.rst`` for the function checks. The layout picture

@@ -219,7 +219,11 @@ targets there):
 - a clean `make signoff` takes about seven hours at 8 threads to the
   route stage and its ECO round, and the whole sign-off about 2 h 15 min
   more (run 48, at 6 threads), so it spans sessions and resumes by make,
-  which redoes a stage only when its inputs' content changed;
+  which redoes a stage only when its inputs' content changed. On a
+  replaced machine, `make route NUM_CORES=12` from an empty build folder
+  (run 51) repeated every figure of run 46 through global routing and
+  the router's first markers (record *Run 51: run 46's stages rebuilt
+  from an empty build*);
 - timing-driven global placement stops in the placer with RSZ-2008 (runs
   place-17b, place-17c and 26), so it stays off;
 - the committed views and `runs/signoff.csv` are release 1.0.1's, so the
