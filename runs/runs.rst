@@ -136,6 +136,7 @@ cts-50a   72aed63 12    cts   -1.49(49) -269.0   not read  not run  not run not 
 cts-50a   72aed63 12    grt   -1.36     -194.1   -0.58(50) 0        not run not read
 run-51    0a696e5 12    cts   -2.32(51) -343.5   not read  not run  not run 1.898 (2)
 run-51    0a696e5 12    grt   -0.92 (4) -82.2    -0.37(43) 0        not run 1.907 (2)
+run-51    0a696e5 12    drt   not read  not read not read  0        12(52)  not read
 ========= ======= ===== ===== ========= ======== ========= ======== ======= ==========
 
 (1) Fast corner with ideal clocks; only SRAM inputs miss.
@@ -347,6 +348,10 @@ section 5).
 replaced machine; every stage figure up to global routing, and the
 router's markers as far as they were read, repeat run 46's (the record
 *Run 51: run 46's stages rebuilt from an empty build*).
+
+(52) Markers after the 26th optimization iteration, run 46's after each
+iteration; the last guide-tile iteration had not ended when the record
+was written.
 
 Run place-04 added the window placement clusters. Runs place-05 and
 place-06  moved the row maximum and the FIFO gate enable off the worst

@@ -222,7 +222,7 @@ targets there):
   which redoes a stage only when its inputs' content changed. On a
   replaced machine, `make route NUM_CORES=12` from an empty build folder
   (run 51) repeated every figure of run 46 through global routing and
-  the router's first markers (record *Run 51: run 46's stages rebuilt
+  the router's markers after each of its 26 optimization iterations (record *Run 51: run 46's stages rebuilt
   from an empty build*);
 - timing-driven global placement stops in the placer with RSZ-2008 (runs
   place-17b, place-17c and 26), so it stays off;
