@@ -71,7 +71,9 @@ has the phase of left column c + d.
      - The set is taken when a frame's first row pair is accepted and
        travels with the row pair (section 10.1).
      - ``config``: each register written in each of the last three row
-       slots of a frame, every frame bit-exact
+       slots of a frame, every frame bit-exact; frames 1 to 3 take their
+       first beats one stream at a time, with a set that differs in every
+       register sent and taken between them (``tests/faults/set_taken_bad.sh``)
    * - DR-6
      - Registers written while rst_n is held: the core ran on reset
        values while APB read back the programmed ones.

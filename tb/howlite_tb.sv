@@ -196,6 +196,7 @@ module howlite_tb;
   logic        apb_in_reset;
 
   bit          frame_released  [MAX_FRAMES];
+  bit          side_released   [2][MAX_FRAMES];
 
   logic        stream_ready    [2];
   logic        source_valid    [2];
@@ -316,7 +317,7 @@ module howlite_tb;
   function automatic bit beat_gated(input int side, input int index);
     int frame;
     frame = gate_frame[side][index];
-    return frame >= 0 && !frame_released[frame];
+    return frame >= 0 && !frame_released[frame] && !side_released[side][frame];
   endfunction
 
   for (genvar side = 0; side < 2; side++) begin : g_source
@@ -873,9 +874,47 @@ module howlite_tb;
         apb_write(ADDR_CTRL, 32'h1);
       end
       wait_send_done();
-      frame_released[frame + 1] = 1'b1;
+      release_sides_apart(frame + 1);
     end
     complete_run();
+  endtask
+
+  // A frame's first row pair takes the set held when the first of its two
+  // first beats is accepted. Its first beats therefore come one stream at a
+  // time: the left one (the right one in odd frames) alone, then a set that
+  // differs from the frame's in every register is sent until
+  // STATUS.SEND_PENDING falls, and only then the other stream's first beat.
+  // No frame of the case has that set, so a design that takes it at the
+  // second first beat gives wrong points for the whole frame. The slot
+  // writes before the next frame overwrite all three registers again.
+  task automatic release_sides_apart(input int frame);
+    int first_side;
+    int other_side;
+    int decoy;
+    int row;
+
+    first_side = frame % 2;
+    other_side = 1 - first_side;
+    decoy      = (frame + 1) % frame_count;
+    row        = frame_first_row[frame];
+    if (frame_fb[decoy] == frame_fb[frame] || frame_threshold[decoy] == frame_threshold[frame] ||
+        frame_range[decoy] == frame_range[frame]) begin
+      fail($sformatf("config: the set of frame %0d does not differ from frame %0d's in every register",
+                     decoy, frame));
+    end
+
+    side_released[first_side][frame] = 1'b1;
+    wait (source_index[first_side] > row_start[first_side][row]);
+    write_frame_set(decoy);
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_send_done();
+    if (source_index[other_side] > row_start[other_side][row]) begin
+      fail($sformatf("config: stream %0d took the first beat of frame %0d before the second set was sent",
+                     other_side, frame));
+    end
+    $display("config: frame %0d first beat on stream %0d alone, set of frame %0d sent before stream %0d",
+             frame, first_side, decoy, other_side);
+    frame_released[frame] = 1'b1;
   endtask
 
   // ==========================================================================
@@ -1584,7 +1623,9 @@ module howlite_tb;
       row_total[side]      = 0;
     end
     foreach (frame_released[index]) begin
-      frame_released[index] = 1'b0;
+      frame_released[index]    = 1'b0;
+      side_released[0][index] = 1'b0;
+      side_released[1][index] = 1'b0;
     end
     foreach (tlast_cycle[index]) begin
       tlast_cycle[index] = 0;
