@@ -252,3 +252,53 @@ has_set status bits, or an APB reset at the same time. The force on the
 alive flag assumes its bit position in the status synchronizer, and only
 the count 6 is reached by real traffic. It runs on the RTL in two-state
 simulation only.
+
+6 Set taken at a frame's first beats
+====================================
+
+A row pair that begins a frame takes the set that the core holds when
+the first of its two first beats is accepted (interface specification,
+section 10.1). A set can only arrive between the two first beats when
+one stream offers its first beat well before the other, so the config
+run makes that case.
+
+The config run releases the first beats of frames 1 to 3 one stream at
+a time: the right stream's alone in frames 1 and 3, the left stream's
+in frame 2. Once that beat is accepted, the bench writes the set of the
+case's next frame (frames 2, 3 and 0, each different from the frame's
+own set in every register, which the bench checks), writes CTRL.SEND,
+waits for STATUS.SEND_PENDING to fall, checks that the other stream has
+not taken its first beat, and only then releases it. All 8,192 point
+beats must still match the frame sets. The three slot writes before the
+next frame overwrite all three registers again, so no frame of the case
+is offered with that set.
+
+``tests/faults/set_taken_bad.sh`` copies the RTL with that one line
+changed, builds the bench and runs config. It passes only when the run
+ends with BENCH FAIL, every error is a wrong point beat, and the first
+lies in frame 1 (row pairs 4 to 7). At ``68ce381`` the run fails at point
+beat 2,074 (row pair 4, beat 26: a depth where the frame's set gives
+the invalid code). With the bench of ``bd9a0c9``, whose config run
+released both first beats of a frame together, the faulty RTL passes
+the run and the script fails; it also fails with PDK_ROOT pointing at
+no kit (missing SRAM model). CI runs it with the other fault scripts.
+
+``signoff run signoff/howlite.toml --only
+lock,design,bench,coverage,mutants -j 8`` on the work tree of
+``68ce381`` passed all five groups with the figures of column 7e186d1 in
+section 1: 100% lines, 99.75% branches, 28 of 30 and 18 of 20 mutants,
+with survivors 15, 27, 91 and 101 and mutants 13, 30 and 92 proved
+equivalent, and CI's step in a clean clone of ``68ce381`` gave the same
+figures. The changed mutant is not in the sign-off draw, so these
+figures do not show it. ``signoff run signoff/howlite.toml --only
+gatesim -j 8`` on the same tree, with the synthesized netlist of
+``make synth NUM_CORES=4``, passed all 11 runs from all four starts; its
+final-netlist item failed because no final database of the current RTL
+was built on this machine, so the new config run has not run on a
+routed netlist.
+
+The run tests one order per frame and one set between the first beats.
+It does not place a set's arrival in the clk cycle of the second first
+beat, which section 10.2 of the interface specification leaves open, and
+it does not tell a set captured while the first beat waits in the input
+buffer from one captured after that beat is written.
