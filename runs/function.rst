@@ -283,6 +283,14 @@ released both first beats of a frame together, the faulty RTL passes
 the run and the script fails; it also fails with PDK_ROOT pointing at
 no kit (missing SRAM model). CI runs it with the other fault scripts.
 
+The same change is also a ``[[fault]]`` of the sign-off configuration
+(``tests/faults/set_taken_never.patch``, which must fail the bench item
+``run/test=config``), so the sign-off command's faults group plants it
+in a copy of the project at every whole run and in CI's function step.
+``signoff run signoff/howlite.toml --only faults -j 8`` on the work tree
+of ``68ce381`` with that entry passed: the config run ended BENCH FAIL
+at point beat 2,074.
+
 ``signoff run signoff/howlite.toml --only
 lock,design,bench,coverage,mutants -j 8`` on the work tree of
 ``68ce381`` passed all five groups with the figures of column 7e186d1 in

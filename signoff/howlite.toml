@@ -150,3 +150,15 @@ built     = "build/flow/views/howlite_slow.lib"
 [[rebuilt]]
 committed = "views/howlite_fast.lib"
 built     = "build/flow/views/howlite_fast.lib"
+
+# ----------------------------------------------------------------------------
+# Faults special to the project
+# ----------------------------------------------------------------------------
+
+# A row pair controller that takes the held set again at its second first
+# beat must fail the config run, whose first beats come one stream at a
+# time with another set sent between them.
+[[fault]]
+name  = "set_taken_never"
+patch = "tests/faults/set_taken_never.patch"
+fails = "bench:run/test=config"

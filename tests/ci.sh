@@ -123,7 +123,7 @@ flow_faults() {
 
 # model and sign-off function checks
 step model_selftest   python3 model/howlite_model.py --selftest
-step signoff_function signoff run signoff/howlite.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
+step signoff_function signoff run signoff/howlite.toml --only lock,design,bench,coverage,mutants,faults -j 8 --out build/signoff/ci_function
 step depth_sweep      bash tests/depth_sweep.sh
 step window_check     window_check
 step long_frame       bash tests/long_frame.sh

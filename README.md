@@ -170,7 +170,8 @@ that holds them all, and its misses are open below:
 - the config run's first beats of frames 1 to 3 one stream at a time,
   with a set that differs in every register sent and taken between
   them, which catches a row pair controller that takes the held set
-  again at the second first beat, with its fault script (record
+  again at the second first beat, with its fault script and the same
+  change as a `[[fault]]` of the sign-off configuration (record
   *Function checks of the RTL*, section 6);
 - the window head check in the RTL bench, the CI flow step's faults (an
   SDC command that matches nothing, an unconstrained output, an
@@ -266,7 +267,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model self-test, `signoff run --only lock,design,bench,coverage,mutants`,
+It runs the model self-test, `signoff run --only lock,design,bench,coverage,mutants,faults`,
 the depth sweep, the RTL bench with the window head and row count
 crossing checks, the long frame test, the pin-order
 file against the RTL, the flow through placement with its checks of
