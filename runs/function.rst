@@ -289,7 +289,8 @@ The same change is also a ``[[fault]]`` of the sign-off configuration
 in a copy of the project at every whole run and in CI's function step.
 ``signoff run signoff/howlite.toml --only faults -j 8`` on the work tree
 of ``68ce381`` with that entry passed: the config run ended BENCH FAIL
-at point beat 2,074.
+at point beat 2,074. CI's function step in a clean clone of ``cedddc9``
+passed the faults group and gave the figures above again.
 
 ``signoff run signoff/howlite.toml --only
 lock,design,bench,coverage,mutants -j 8`` on the work tree of

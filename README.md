@@ -60,10 +60,11 @@ the first ECO round judged before its reroute*).
 The figures below come from run 32 (commit `c267f05`) unless a row names
 another run. Where run 48, the current RTL's layout, was read, its
 figure comes first in the row. The function, coverage and mutant figures come from CI's step at
-commit `68ce381`, whose RTL is that of `a11129a` (the same figures as at
+commit `cedddc9`, whose RTL is that of `a11129a` (the same figures as at
 `7e186d1`). `.ci/run` passed 11 of 11 steps in a clean clone with an
-empty HOME at commit `68ce381` in 31 minutes on three cores, with every
-fault script but the views' (and earlier at `0a696e5` and `32e04a7`),
+empty HOME at commit `cedddc9` in 29 minutes on three cores, with every
+fault script but the views' and the sign-off faults group (and earlier
+at `68ce381`, `0a696e5` and `32e04a7`),
 and 10 of 10 at `7e186d1` (and earlier at `8d498d7`, `10fdf0a`,
 `6fd966f` and `c267f05`). Later commits change only documents and records.
 
@@ -96,8 +97,8 @@ a run record.
 | Row pair rate, 400 invalid columns | 600 cycles | 580 cycles | bench `invalid` |
 | Row pair rate, depths 12 / 16 / 24 | 600 cycles | 546 / 544 / 542 | `tests/depth_sweep.sh` |
 | Points bit-exact against the model | all runs | 11 of 11 runs on the RTL and on the synthesized netlist with the bench of `68ce381`; on the final netlist with the earlier bench, whose config run released a frame's two first beats together (the final netlist of the current RTL was not rebuilt for the new bench) | bench and gatesim (11 synthesized-netlist items, from four starts each) at `68ce381`; runs 48 and 32 (gatesim, 22 of 22 items) |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (two and one more proved equivalent; survivors read in the record *Function checks of the RTL*, section 3) | `signoff --only bench,coverage,mutants` in CI, commit `68ce381` |
-| Line and branch coverage | 90% | 100% lines, 99.75% branches | `signoff --only bench,coverage,mutants` in CI, commit `68ce381` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (two and one more proved equivalent; survivors read in the record *Function checks of the RTL*, section 3) | `signoff --only bench,coverage,mutants` in CI, commit `cedddc9` |
+| Line and branch coverage | 90% | 100% lines, 99.75% branches | `signoff --only bench,coverage,mutants` in CI, commit `cedddc9` |
 | Synthesized cells | about 31,000 planned, 62,000 ceiling | 59,292 with SRAMs and abc buffers; signoff's size check passes | `tests/check_cells.sh`, run 32 |
 | Window flop to comparator | 250 um | run 48: 315.0 um, missed, 2 of 4,701 pairs over. 142.2 um routed (run 45); 144.5 um (run 40; run 42: 284.8 um, missed, at a flop that the ECO's legalization moved 245 um; run 41: 191.9 um; run 32: 133.0 um) | `flow/window_distance.tcl`, run 48, 45, 40, 42 and 41 layouts |
 | Scan shift through eight chains | every chain | 8 of 8 chains, 7,015 flops (run 48; 6,999 in run 32), on the final netlist | `tests/scan_shift.sh`, run 48 and 32 layouts |
